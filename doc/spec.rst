@@ -43,7 +43,7 @@ We label the state by two 3-bit digits, a high digit ``hi`` and a low digit
 one digit per step:
 
 * next ``hi`` = ``lo``
-* next ``lo`` bit 0 = lo1 ^ hi0 ^ x0 ^ x1 ^ x2
+* next ``lo`` bit 0 = lo1 ^ hi0 ^ hi2 ^ x0 ^ x1 ^ x2
 * next ``lo`` bit 1 = lo1 ^ lo2 ^ hi0 ^ x2
 * next ``lo`` bit 2 = lo0 ^ lo2 ^ hi1 ^ x0 ^ x2
 * z0 = lo0, z1 = x0, z2 = x1, z3 = x2
@@ -66,10 +66,12 @@ where Mlo, Mhi and Mx are the three 3x3 matrices of the equations above.
 Mx^-1 maps j = 0 to 7 to x = 0, 2, 5, 7, 3, 1, 6, 4. The subset label of that
 branch is z = 2*x + (g & 1), with z0 in bit 0.
 
-A search over all polynomials with this butterfly structure picked these; its
-error events have at least six odd coordinate differences, so the coded
-squared distance is at least 3.51 (points on the unit circle), above the
-parallel-transition distance at every rate.
+A search over all polynomials with this butterfly structure picked these.
+Every error event has at least six odd coordinate differences, so the coded
+squared distance is 3.51 with points on the unit circle. The free squared
+distance is 3.51 at 2.0 to 2.5 bits per channel symbol, where parallel
+transitions are 4.0 apart, and 2.0 at 2.75, where the parallel transitions
+set it.
 
 4D mapping
 ~~~~~~~~~~
@@ -143,7 +145,8 @@ set of bit-1 patterns (v0, v1, v2, v3) that the scale-2 uncoded bits in use
 can make: all 16 patterns at 2.75, the span of (0,0,1,1), (0,1,0,1) and
 (1,1,1,1) at 2.5, the span of (0,1,0,1) and (1,1,1,1) at 2.25, and
 {(0,0,0,0), (1,1,1,1)} at 2.0. M(z) is the minimum of the point metrics over
-every point of the subset at that rate, and lies between 0 and 176 (8 bits).
+every point of the subset at that rate. Because the two points of a pair are
+antipodal, a pair metric is at most 22 and M(z) at most 88 (7 bits).
 
 An erased 4D symbol (padding) has M(z) = 0 for every z.
 
@@ -177,8 +180,10 @@ holds an output step. This completes block K and, where it overlaps, block
 K - 1, so every block that holds an output step is decoded in full.
 
 The chip sends ceil(N * b / 8) bytes for the stream. The bits of the padded
-steps beyond step N - 1 are not sent, and the unused high bits of the last
-byte are 0. Every block but the last sends 22b bytes (176 steps of b bits).
+steps beyond step N - 1 are not sent. The slot still holds the decoded
+padding bits, and the link transmitter clears the unused high bits of the
+last byte. In a partial last step the bits carried only by erased
+coordinates come out of the tie rules. Every block but the last sends 22b bytes (176 steps of b bits).
 
 After L channel symbols have been accepted, link_in_ready stays low until the
 host starts a new stream with the datapath soft reset.
@@ -187,10 +192,10 @@ Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
 Path metrics are 10-bit unsigned numbers compared modulo 1024: metric A is
-better than B when (A - B) mod 1024 is 512 or more. The spread of the 64
-metrics stays below 352, because every state is reached from the best state
-of two steps earlier by branches of at most 176 each, so the modular compare
-is exact.
+better than B when (A - B) mod 1024 is 512 or more. Every state is reached
+from the best state of two steps earlier by two branches of at most 88 each,
+so the 64 metrics spread by at most 176 and the candidates of one step by at
+most 264, and the modular compare is exact.
 
 For each step and each state (g, j), the eight candidates are PM(k, g) +
 M(z(k, g, j)) for k = 0 to 7. The smallest wins. On equal candidates the lower
@@ -199,7 +204,9 @@ k wins. The winner's k is the state's 3-bit decision.
 Every block starts with all path metrics 0. In block 0, in the first step only
 the candidate from state 0 is valid, and in the second step only candidates
 whose predecessor has hi = 0. An invalid candidate loses to every valid one.
-From the third step on all candidates are valid. For a warm-up block all
+In the first step groups 1 to 7 have no valid candidate at all, and their
+states take decision 0 and the k = 0 candidate's metric; no path through them
+can win later. From the third step on all candidates are valid. For a warm-up block all
 states are equally likely at the start.
 
 The array processes one group g (states (g, 0) to (g, 7)) per cycle at
