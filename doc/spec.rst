@@ -10,11 +10,10 @@ link. An SPI port sets the rate and the stream length and reads status. The
 chip is built in IHP SG13G2 with a pad ring and runs its core at 137.5 MHz
 (7.2727 ns).
 
-This document fixes the code, the decoding algorithm, the block scheme, the
-clocks, resets and modes, and the unit interfaces. The ports and registers as
-seen from outside are specified in the interface specification
-(doc/interface.rst). The reference model in model/ implements every rule
-below bit for bit.
+The ports and registers as seen from outside are given in the Stratford-TCMD
+interface specification, and the board-level use in the Stratford-TCMD
+integration notes. The reference model in model/ implements every rule of
+the code and the decoder below bit for bit.
 
 The code
 --------
@@ -65,13 +64,6 @@ The input that leads from (k, g) to (g, j) is
 where Mlo, Mhi and Mx are the three 3x3 matrices of the equations above.
 Mx^-1 maps j = 0 to 7 to x = 0, 2, 5, 7, 3, 1, 6, 4. The subset label of that
 branch is z = 2*x + (g & 1), with z0 in bit 0.
-
-A search over all polynomials with this butterfly structure picked these.
-Every error event has at least six odd coordinate differences, so the coded
-squared distance is 3.51 with points on the unit circle. The free squared
-distance is 3.51 at 2.0 to 2.5 bits per channel symbol, where parallel
-transitions are 4.0 apart, and 2.0 at 2.75, where the parallel transitions
-set it.
 
 4D mapping
 ~~~~~~~~~~
@@ -150,6 +142,65 @@ antipodal, a pair metric is at most 22 and M(z) at most 88 (7 bits).
 
 An erased 4D symbol (padding) has M(z) = 0 for every z.
 
+Distances and error rates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A search over all polynomials with this butterfly structure picked these.
+With points on the unit circle, an odd difference in one coordinate costs at
+least 2 - 2 cos 45 degrees = 0.5858 of squared distance. Every error
+event has at least six odd coordinate differences, so the coded squared
+distance is 6 x 0.5858 = 3.5147 at every rate. Parallel transitions differ
+in uncoded bits only. While u0 is unused the closest pair differs by 180
+degrees in one coordinate or by 90 degrees in two, 4.0 apart, and at 2.75
+bits per channel symbol u0 moves one coordinate by 90 degrees, 2.0 apart.
+The free distance is the smaller of the two.
+
+The model checks these figures with a shortest-path search over pairs of
+trellis paths. The run of ``python3 model/check_model.py`` on the model of
+commit b1a435e (4 processes, 60 s, no check failed) gave these distances:
+
+=========  =====================  ===========  ===========  ==========
+RATE code  bits per channel       coded d2     parallel d2  free d2
+=========  =====================  ===========  ===========  ==========
+0          2.0                    3.5147       4.0          3.5147
+1          2.25                   3.5147       4.0          3.5147
+2          2.5                    3.5147       4.0          3.5147
+3          2.75                   3.5147       2.0          2.0
+=========  =====================  ===========  ===========  ==========
+
+The same run measured the bit-error rates below. Each point decodes 100
+blocks (17,600 steps) of random information bits through the model's block
+decoder, and through a plain Viterbi decoder over the whole stream for
+comparison. The channel places point p at 15 (cos p x 45 degrees,
+sin p x 45 degrees) on the I/Q grid, so Es is 225, adds Gaussian noise of
+variance 225 / (2 Es/N0) to each of I and Q, rounds to the nearest integer
+(halves up) and clips to -16 to 15. The noise is seeded, so the run repeats
+exactly.
+
+=========  ============  ==========  ==================
+RATE code  Es/N0 (dB)    BER         BER, whole-stream
+                                     Viterbi
+=========  ============  ==========  ==================
+0          7.0           6.69e-02    6.70e-02
+0          9.0           5.21e-03    5.21e-03
+0          10.0          6.82e-04    6.82e-04
+1          8.0           7.89e-02    7.89e-02
+1          10.0          3.88e-03    3.81e-03
+1          11.0          1.64e-04    1.64e-04
+2          9.0           7.03e-02    7.01e-02
+2          10.0          1.78e-02    1.77e-02
+2          11.0          1.39e-03    1.39e-03
+3          10.0          1.00e-01    1.01e-01
+3          11.0          2.65e-02    2.63e-02
+3          12.0          1.14e-03    1.13e-03
+=========  ============  ==========  ==================
+
+The block scheme (32 warm-up and 48 traceback steps) costs nothing that this
+run can resolve. Note that the smallest error rates rest on a few tens of bit
+errors (about 26 at 1.64e-04), so they are uncertain by tens of percent. The
+largest path-metric spread seen in the run was 36, far below the 512 that the
+modular compare allows.
+
 The decoder
 -----------
 
@@ -180,10 +231,10 @@ holds an output step. This completes block K and, where it overlaps, block
 K - 1, so every block that holds an output step is decoded in full.
 
 The chip sends ceil(N * b / 8) bytes for the stream. The bits of the padded
-steps beyond step N - 1 are not sent. The slot still holds the decoded
-padding bits, and the link transmitter clears the unused high bits of the
-last byte. In a partial last step the bits carried only by erased
-coordinates come out of the tie rules. Every block but the last sends 22b bytes (176 steps of b bits).
+steps beyond step N - 1 are not sent. The slot still holds the decoded padding
+bits, and the link transmitter clears the unused high bits of the last byte.
+In a partial last step the bits carried only by erased coordinates come out of
+the tie rules. Every block but the last sends 22b bytes (176 steps of b bits).
 
 After L channel symbols have been accepted, link_in_ready stays low until the
 host starts a new stream with the datapath soft reset.
@@ -205,9 +256,9 @@ Every block starts with all path metrics 0. In block 0, in the first step only
 the candidate from state 0 is valid, and in the second step only candidates
 whose predecessor has hi = 0. An invalid candidate loses to every valid one.
 In the first step groups 1 to 7 have no valid candidate at all, and their
-states take decision 0 and the k = 0 candidate's metric; no path through them
-can win later. From the third step on all candidates are valid. For a warm-up block all
-states are equally likely at the start.
+states take decision 0 and the k = 0 candidate's metric. No path through them
+can win later. From the third step on all candidates are valid. For a warm-up
+block all states are equally likely at the start.
 
 The array processes one group g (states (g, 0) to (g, 7)) per cycle at
 ACS_WIDTH 8, and groups 0 to 7 in order, so a step takes 8 cycles. At
@@ -286,57 +337,479 @@ Throughput
 ~~~~~~~~~~
 
 At ACS_WIDTH 8 a block takes 2,048 cycles of add-compare-select (1,792 for
-block 0), the start-state search, and 448 cycles of traceback. Each tile
-delivers 176 output steps per tile period, and the two tiles work in
-parallel, so one 4D symbol per 7.5 cycles needs a tile period of at most
-2,640 cycles. The input FIFO and link run faster than this, so the tile
-period sets the throughput.
+block 0, which has no warm-up), the start-state search, and 448 cycles of
+traceback (224 steps at two cycles). The ACS and the traceback of one tile
+do not overlap, because the four decision banks hold one block. Both tiles
+together deliver 352 output steps per tile period, so one 4D symbol per 7.5
+cycles needs a tile period of at most 352 x 7.5 = 2,640 cycles. At 137.5 MHz
+that is 18.3 M 4D symbols or 73 M channel symbols a second.
 
-Clocks, resets and modes
-------------------------
+That leaves 2,640 - 2,048 - 448 = 144 cycles a block for the pipeline fill,
+the start-state search and the hand-over from ACS to traceback. A stall cycle
+per step would not fit. It would make a step 9 cycles and a block
+2,304 + 448 = 2,752 cycles, or 7.82 cycles per 4D symbol, which is why the
+late candidate is taken in the second cycle.
 
-=============  ==========================  ===========================
-clock          source                      period
-=============  ==========================  ===========================
-core_clk       core_clk pad                7.2727 ns (40 ns in shift)
-link_clk       link_in_clk pad             10 ns
-link_out_clk   link_out_clk pad, forwarded 10 ns
-spi_clk        spi_sck pad                 50 ns or more
-=============  ==========================  ===========================
+At ACS_WIDTH 4 a step takes 16 cycles and a block 4,096 + 448 = 4,544 cycles
+plus the search, about 12.9 cycles per 4D symbol. The target scales with the
+width to 15 cycles per 4D symbol. The first synthesis sets the width, and the
+target of that width is the one that the sustained run of the testbench
+(``FIGURE cycles_per_symbol``) must meet.
+
+The input link carries up to 100 M channel symbols a second, more than the
+tiles take, so the tile period sets the throughput and link_in_ready holds
+the demodulator back.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+=============  =============================  ===========================
+clock          source                         period
+=============  =============================  ===========================
+core_clk       core_clk pad                   7.2727 ns (40 ns in shift)
+link_clk       link_in_clk pad                10 ns
+link_out_clk   link_out_clk pad, forwarded    10 ns
+spi_clk        spi_sck pad                    50 ns or more
+=============  =============================  ===========================
 
 The clocks are mutually asynchronous. Every crossing uses one of four
 structures: the input FIFO (Gray pointers), the reorder buffer (a Gray count
 of finished slots one way and of freed slots the other), the SPI request and
 acknowledge toggles with two-flop synchronizers, and reset synchronizers.
 
-======================  =====================================  ==============
-reset                   effect                                 minimum length
-======================  =====================================  ==============
-rst_n low               the whole chip, asynchronously; core   40 ns
-                        and link released through two-flop
-                        synchronizers; CTRL comes out with
-                        the soft reset set
-CTRL soft reset         splitter, tiles, input FIFO, reorder   two SPI
-                        buffer, link receiver and transmitter  frames
-                        in both domains; registers, BIST
-                        result flags and SPI keep their state
-spi_cs_n high           bit counter and shift register of the  one spi_sck
-                        SPI slave                              period
-======================  =====================================  ==============
+Clock structure
+~~~~~~~~~~~~~~~
+
+core_clk enters at its south pad and reaches every core register within
+3.5 ns of the pad, with at most 0.6 ns of skew between registers. The SRAM
+clock pins are taken from a point of the tree about 0.5 ns ahead of their
+read and write registers. The early macro clock adds 0.5 ns to the read path
+and to the hold at the macro inputs, and takes 0.5 ns from the setup of
+those inputs, which come straight from registers. The 0.6 ns skew limit
+applies to registers, and the macro clock pins are held to their offset
+instead.
+
+link_clk enters at the west pad and is balanced from one root over the whole
+die, about 2 ns of tree, because its port registers sit at the west pads
+(input link) and at the east pads (output link). Every port register lies
+within 300 ps of the mean clock arrival of the port registers. link_out_clk
+leaves from the same branch as the output registers, so the output data and
+the forwarded clock see the same tree.
+
+spi_clk enters at its south pad and stays local to the SPI slave near the
+south pads.
+
+The clock cells sit behind wrappers:
+
+* Test clock muxes (clock_mux) put link_clk and spi_clk on core_clk while
+  test_mode is 1, ahead of the link and SPI trees.
+* A glitch-free clock mux (clock_mux_glitchfree) drives both B_CLK and
+  B_BIST_CLK of the reorder SRAM. It selects link_clk, or core_clk while BIST
+  tests port B, because the macro's Liberty times B_DOUT from B_CLK only.
+  A_CLK and A_BIST_CLK of every macro share one clock net.
+* Clock gates (clock_gate, sg13g2_slgcp_1) sit in the SRAM wrappers and under
+  the tile control. scan_en opens all of them in test mode. The tree is built
+  through them, and their pins count as tree pins for slew and IR drop.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14
+
+   * - reset
+     - effect
+     - minimum length
+   * - rst_n low
+     - The whole chip, asynchronously. Core and link are released through
+       two-flop synchronizers, and CTRL comes out with the soft reset set.
+     - 40 ns
+   * - CTRL soft reset
+     - Splitter, tiles, input FIFO, reorder buffer, link receiver and
+       transmitter in both domains. Registers, BIST result flags and SPI
+       keep their state.
+     - two SPI frames
+   * - spi_cs_n high
+     - Bit counter and shift register of the SPI slave.
+     - one spi_sck period
 
 The datapath is in reset while either its core part or its link part is. The
 core part holds its reset after CTRL is cleared until the link part has
 acknowledged the reset through a synchronizer, and the link part leaves reset
 two link cycles after the core part. Neither port of the input FIFO or the
-reorder buffer transfers until both sides have left reset. When link_clk has
+reorder buffer transfers until both sides have left reset, and link_in_ready
+and link_out_valid are low while the datapath is in reset. When link_clk has
 stopped (no edge seen for 64 core cycles), the core part does not wait for
 the acknowledge.
 
 After rst_n rises the SPI front end stays in reset until spi_cs_n has been
 high, so a frame that the reset cut is ignored.
 
-In test mode (test_mode = 1) the link and SPI domains run on core_clk, the
-reset synchronizers are bypassed by rst_n, and scan_en opens every clock gate.
+The minimum lengths follow from what each reset must clear:
+
+* rst_n asserts asynchronously and clears every flop at once, so it needs no
+  clock edge. It only has to reach every reset pin through its pad and tree,
+  which the constraints bound to 10 ns (20 ns in test mode). 40 ns covers that
+  bound four times over (twice in test mode) and is one period of the shift
+  clock. On release each domain leaves reset through its two-flop
+  synchronizer, two edges of its own clock after rst_n rises, and a domain
+  whose clock is stopped stays in reset until the clock starts.
+* A soft reset spans at least two SPI frames, the write that sets it and the
+  write that clears it, so it lasts at least the 16 periods of the second
+  frame (800 ns, about 110 core cycles at 20 MHz). The round trip to the link
+  part and back takes two or three cycles of each clock, far less, and the
+  core part holds its reset until the acknowledge has come in any case. Every
+  pipeline, FIFO pointer and synchronizer of both domains is therefore clear
+  when the datapath starts.
+* spi_cs_n high clears the front end asynchronously and releases it at its
+  falling edge, which is timed against spi_clk like the other SPI inputs.
+  One spi_sck period gives the clear time to reach every flop of the front
+  end before the next frame's first rising edge.
+
+Budgets and margins
+-------------------
+
+Timing is closed at the slow corner (1.08 V, 125 C) for setup and hold and
+at the fast corner for hold, with these margins in every mode:
+
+======================  ==============================================
+item                    budget
+======================  ==============================================
+setup uncertainty       3% of each period: 0.218 ns core, 0.3 ns link,
+                        1.5 ns SPI, 1.2 ns shift
+hold uncertainty        50 ps
+on-chip variation       5% early and late on cells and nets
+signal layers           Metal1 to Metal5
+======================  ==============================================
+
+The sections below derive the sizes and margins that the design rests on.
+They use the kit's figures at the slow corner and the estimates of this
+specification, and none of them is a measured result of this design.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro's clock-to-output is 5.26 ns at the slow corner, 5.52 ns with the
+5% late derate. Of a 7.27 ns cycle the setup uncertainty takes 0.22 ns, which
+leaves about 1.5 ns for the wire to a register and its setup, about 1.3 ns of
+slack once the setup is counted. No logic fits there, so every SRAM output
+goes straight into the wrapper's read-data register, placed at the pins, and
+every SRAM input comes from a register. The early macro clock adds its
+0.5 ns to this slack.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+A_DIN needs about 1.08 ns of hold at the slow corner, while a register's
+clock-to-output is about 0.33 ns. The early macro clock covers 0.5 ns of the
+gap. The rest, with the 5% early derate and the 50 ps hold uncertainty, comes
+to about two delay cells a pin. A single-port macro has 59 inputs on its
+functional side (48 data, 8 address, 3 enables) and as many on its BIST side,
+and the two-port macro about 108 on both ports, so about 1,500 inputs are
+driven with the bit masks tied high. At about 15 um2 a delay cell
+(sg13g2_dlygate4sd1_1 is 14.5 um2) two cells a pin take about 45,000 um2,
+which the area estimate carries as 50,000 um2. Driven masks would add 1,280
+pins and take the total to about 80,000 um2, so the masks are tied high
+wherever whole words are written. The BIST data inputs are driven by a few
+shared nets, which needs fewer delay cells still.
+
+ACS timing
+~~~~~~~~~~
+
+A group's add-compare-select takes two cycles from metric read to metric
+write, because the next step reads those metrics in rotation (Metric storage
+and the late candidate). The first cycle holds the read of seven predecessor
+metrics through the row or column select, the select of their subset metrics
+and seven 10-bit adds. The second holds the compare tree of those seven (three
+levels of modular compares), the late candidate's add from the metric
+register in parallel with it, one last compare and the write. Each cycle has
+7.27 - 0.22 = 7.05 ns, about 20 gate levels of the kit's cells at the slow
+corner. The second cycle is the tighter one.
+
+If the late-candidate path cannot meet timing, the fallback keeps a stall
+cycle per step (9 cycles a step) and starts the next block's ACS 160 cycles
+into the current traceback. The traceback reads address a at 2 (255 - a)
+cycles after its start, and the next ACS writes it at least 160 + 9a cycles
+after that start, which is later for every a of 32 and up (448 against 446
+at a = 32). The traceback never reads addresses below 32. A block then takes
+2,304 + 160 cycles plus the search, within the 2,640 of the throughput
+target.
+
+Traceback timing
+~~~~~~~~~~~~~~~~
+
+A traceback step takes two cycles, from the registered decision read to the
+next bank address. The macro takes the address at one edge and the wrapper's
+register captures the word at the next. In the second cycle the decision d is
+picked from the 48-bit word (one of 16 states of 3 bits, chosen by g & 1 and
+j). It gives the next state (d, g) and so the next bank, d >> 1. The enable of
+that bank reaches the macro pins before the edge after that, with
+the macro clocked 0.5 ns early, which leaves about 7.27 - 0.22 - 0.5 =
+6.5 ns, less the macro's setup, for a 16-to-1 select of three bits and a
+two-bit decode. This is the one combinational path from a read register to a
+macro input, and it needs no second stage, so a step stays at two cycles.
+
+Input link
+~~~~~~~~~~
+
+The demodulator's data and valid change between 0 and 4.5 ns after the rising
+edge of link_in_clk at the pins, and the input registers at the west pads
+capture them at the next rising edge. That edge reaches the registers through
+the clock pad and the link tree, about 2 ns after it reaches the pin, so setup
+has 10 - 4.5 - 0.3 = 5.2 ns, plus those 2 ns, for the data pad and its short
+wire. Hold has the opposite sign. The data may change right at the edge and
+arrive after its pad only, while the clock still needs its pad and tree, so
+the 11 inputs take hold delay of about the tree's delay at the fast corner,
+which the setup margin pays for easily.
+
+Output link
+~~~~~~~~~~~
+
+The receiver needs data and valid 4.0 ns before the next rising edge of
+link_out_clk at the pins and 0 ns after it. The output registers launch on
+the rising edge of link_clk, and link_out_clk leaves from the same branch
+through the same kind of pad (sg13g2_IOPadOut16mA), so at the pins the data
+trail the clock only by the registers' clock-to-output and their wire, a few
+hundred ps. Setup has 10 - 4.0 - 0.3 = 5.7 ns for that offset. Hold is met
+because the data always trail the clock edge that launched them. A forwarded
+clock taken from the root would add the spread of the branches, up to 300 ps,
+to both checks.
+
+link_in_ready
+~~~~~~~~~~~~~
+
+Timed against link_in_clk like the output link, link_in_ready would have
+10 - 0.3 - 4.0 = 5.7 ns from the clock pad to the demodulator's pin. The
+output pad takes 3.4 ns at 5 pF at the slow corner (3.57 ns derated), and the
+clock pad and the register about 0.5 ns, which leaves about 1.5 ns for a link
+tree that reaches the east pads and is about 2 ns long. Setup would fail by
+0.3 to 0.5 ns. link_in_ready is therefore a registered level that the
+demodulator synchronizes. It is bounded by a 10 ns maximum delay to its pad
+and has no port budget.
+
+SPI
+~~~
+
+The host's side of each SPI pin takes 40% of the 50 ns period, 20 ns,
+counted from the rising edge of spi_sck. spi_mosi and spi_cs_n are stable at
+the pins from 20 ns after a rising edge to the next rising edge, at which the
+chip samples them, which leaves 50 - 20 - 1.5 = 28.5 ns for the pad and the
+wire to the register. spi_miso is launched on the rising edge of spi_sck, and
+the host samples it on the next rising edge with 20 ns of setup, which leaves
+the same 28.5 ns for the clock pad, the SPI tree, the register and the output
+pad (3.4 ns at 5 pF). A falling-edge launch would leave 25 - 20 - 1.5 =
+3.5 ns for that path, less than the output pad alone with the clock pad and
+tree in front of it. A read frame has a dummy byte between address and data,
+and its eight periods (400 ns, 55 core cycles)
+cover the request toggle into the core domain, the register read and the
+acknowledge back, each with its two-flop synchronizer.
+
+Input FIFO depth
+~~~~~~~~~~~~~~~~
+
+The input FIFO holds 32 channel symbols. link_in_ready falls while 16 entries
+are still free, and those 16 absorb the symbols that arrive before the
+demodulator stops:
+
+=============================================  ==============
+step                                           link cycles
+=============================================  ==============
+ready register, from the FIFO count            1
+pad and board, bounded to 10 ns                1
+demodulator's two-flop synchronizer            up to 3
+stopping latency of the demodulator            8
+=============================================  ==============
+
+That is 13 cycles against 16 free entries, with 3 to spare for the input
+register and the write. The other 16 entries keep the tiles fed while the
+demodulator starts again. At full rate the tiles take a channel symbol every
+1.875 core cycles (13.6 ns), so 16 entries last about 220 ns, 22 link
+cycles, longer than the restart through the same synchronizer and the Gray
+pointer crossing.
+
+Reorder capacity
+~~~~~~~~~~~~~~~~
+
+The reorder SRAM holds four slots of 64 words, one block a slot. A block
+needs 22b bytes, at most 242 bytes or 61 words at 2.75 bits per channel
+symbol. At 7.5 cycles per 4D symbol and 11 bits a step the output is
+18.3 M x 11 / 8 = 25 MB/s, while the link side sends one byte per link cycle,
+100 MB/s. A slot is therefore sent in 2.42 us, and the two blocks of a tile
+period (19.2 us) keep the link side busy a quarter of the time. Two slots are
+written at a time (one per tile) and the other two are waiting or being
+sent, so a slot is free again long before a tile needs it, and the tiles need
+not wait at full rate. A tile that finds its slot busy holds its traceback
+until the slot is free.
+
+Floorplan
+---------
+
+The die is square, with 16 pads a side, corner cells, seal ring and fill.
+The 64 pads are 38 signal pads, six core VDD, six core VSS, seven IOVDD and
+seven IOVSS. The order of the pads on each side is given in the pinout table.
+
+=====  =================================================  ====================
+side   signal pads                                        core supply pairs
+=====  =================================================  ====================
+west   input link: link_in_clk, link_in_valid,            one, south half
+       link_in_i, link_in_q, link_in_ready (13)
+east   output link: link_out_clk, link_out_valid,         one, south half
+       link_out_data (10)
+south  core_clk, rst_n, spi_sck, spi_cs_n, spi_mosi,      two
+       spi_miso, irq (7)
+north  test_mode, scan_en, scan_in, scan_out (8)          two, west half
+=====  =================================================  ====================
+
+A 350 x 350 um keep-out in the core's north-east corner holds the process
+monitor. It is a placement and routing blockage on every layer, and only the
+core ring passes it. No core supply pad stands next to it, because its
+current would have to go round the keep-out to reach the tiles.
+
+Area
+~~~~
+
+The core is sized for 52% utilization of what the SRAMs, their 10 um halos
+and the keep-out leave. The cell area is an estimate until synthesis and
+placement measure it.
+
+===============================================  ==============
+item                                             area (um2)
+===============================================  ==============
+standard cells after placement (estimate)        750,000
+hold delay cells at the SRAM inputs              50,000
+cells at 52% utilization                         1,538,000
+12 single-port macros, 596.48 x 118.78 um        850,200
+reorder macro, 702.83 x 136.97 um                96,300
+10 um halos of the 13 macros                     193,700
+keep-out, 350 x 350 um                           122,500
+core                                             about 2,800,000
+===============================================  ==============
+
+That is a core of about 1,680 um square. Each side of the die adds the 40 um
+gap to the pads, the 180 um pad cells, the 70 um bond pads outside them and
+the seal ring, 360 um a side with the 70 um that the layout settings allow
+for the seal ring, so the die comes to about 2,400 um. (The pads and bond
+pads alone, 250 um a side, would give 2,180 um.) The 16 pads of a side (80 um
+each) take 1,280 um of the 1,760 um row between the corner cells, so the die
+is set by the core and not by the pads.
+
+The outline is fixed at RTL freeze from the measured cell area, and the
+tiles then run at a higher local density than the top-level regions. The
+figures below are drawn for a 1,650 um core.
+
+Regions
+~~~~~~~
+
+.. code-block:: text
+
+      north: test pads, core supply pairs in the west half only
+     +------------------------------------------+---------+--------+
+     | tile 1  dec0 | dec1      pins south      | top     | keep-  |
+     |         ACS array, traceback, control    | logic   | out    |
+     |         dec2 | dec3      pins north      |         +--------+
+     |         subset metrics, reslicer, packer |                  |
+     |         sym0 | sym1      pins north      |                  |
+     +------------------------------------------+------------------+
+     | centre channel: input FIFO, splitter    reorder SRAM, link tx | east pads
+     +------------------------------------------+------------------+
+     | tile 0  sym0 | sym1      pins south      | SPI, registers,  |
+     |         subset metrics, reslicer, packer | BIST, reset and  |
+     |         dec2 | dec3      pins south      | clock control    |
+     |         ACS array, traceback, control    |                  |
+     |         dec0 | dec1      pins north      |                  |
+     +------------------------------------------+------------------+
+      south: core_clk, rst_n, SPI, irq, core supply pairs
+
+============================================  ==================================
+region (core coordinates in um, origin        contents
+south-west, 1,650 um core)
+============================================  ==================================
+keep-out, x 1,300 to 1,650, y 1,300 to 1,650  blockage on every layer, only the
+                                              core ring passes
+tile 0, x 0 to 1,260, y 0 to 715              three SRAM strips of two macros,
+                                              the ACS band and the symbol band
+centre channel, y 715 to 935                  input FIFO and splitter at the
+                                              west end, reorder SRAM and link
+                                              transmitter at the east end
+tile 1, x 0 to 1,260, y 935 to 1,650          tile 0 mirrored about the channel
+east block, x 1,270 to 1,650, y 0 to 715      SPI slave, register file, BIST
+                                              controller, reset and clock
+                                              control
+north-east, below and beside the keep-out     overflow for top-level logic
+============================================  ==================================
+
+A tile stacks, from its outer edge toward the channel, decision banks 0 and 1
+with pins facing inward, the ACS band, decision banks 2 and 3 with pins facing
+the ACS band, the symbol band with the subset metrics, the reslicer and the
+packer, and the symbol buffers with pins facing the symbol band. The symbol
+band is about 110 um. A tile is (1,650 - 220) / 2 = 715 um high, so the ACS
+band gets what the three strips, the symbol band and the 10 um halo at the
+channel leave, 715 - 3 x 118.78 - 110 - 10 = 239 um between macro edges
+(254 um at a 1,680 um core). The ACS arrays sit there between the decision
+banks that they write, and the traceback and the tile control with them.
+
+A strip is 2 x 596.48 + 40 + 20 = 1,253 um wide. The two macros of a strip
+leave a 40 um vertical channel between them, through which the splitter's
+writes and the metrics reach across the strip, since signals do not pass over
+the macros.
+
+The centre channel is 220 um high. The reorder SRAM with its halos takes
+157 um of it, and its pins face a 60 um cell band that holds its registers,
+their hold cells and the link transmitter. The input FIFO and the splitter
+sit at the channel's west end, next to the input link pads and between the
+symbol strips of the two tiles.
+
+Macros are placed R0 or MX only. R0 puts a macro's pins on its south edge
+and MX on its north edge.
+
+=================  ============  ============
+macros             tile 0        tile 1
+=================  ============  ============
+decbank0, 1        MX            R0
+decbank2, 3        R0            MX
+symbuf0, 1         R0            MX
+reorder u_ram      R0 (channel)
+=================  ============  ============
+
+Placement regions keep each tile's logic inside its tile, and the top-level
+logic in the channel, the east block and the space by the keep-out.
+
+Power grid
+----------
+
+The grid is a core ring on TopMetal1 and TopMetal2 and a mesh of TopMetal1
+straps (vertical, the kit's preferred direction) and TopMetal2 straps
+(horizontal). The Metal1 rails of the standard cells reach the TopMetal1
+straps through via stacks. Over the ACS bands the TopMetal1 straps are at half
+the pitch used elsewhere, because the ACS arrays draw most of the current in a
+small area and their clock buffers crowd the same spot. Every added strap
+takes tracks from the signal routes beneath through its via stacks, so the
+half pitch is kept to the ACS bands. Horizontal Metal5 straps cross each SRAM
+strip and connect to the macros' Metal4 supply pins, and the TopMetal1 straps
+above them connect to the Metal5 straps. The layout settings start from 5 um
+straps at a 75.6 um pitch on both top metals (37.8 um for TopMetal1 over the
+ACS bands) and 2 um Metal5 straps at a 12 um pitch. The IR-drop run sets the
+final values.
+
+The six core supply pairs feed the ring: two on the south side, two on the
+north side in its west half, one on the west side and one on the east side,
+both in their south halves. The keep-out would send current from pads near it
+the long way round, so the east half of the north side and the north half of
+the east side carry no core supply. The seven IOVDD and seven IOVSS pads
+feed the pad ring itself and are spread over the four sides.
+
+The static IR-drop limit is 2% of 1.2 V per rail at 1.25 times the power of
+the virus run. Static drop is linear in current, so the limit at the virus
+power itself is 1.6%, 19.2 mV on VDD and on VSS. At every clock buffer the
+limit is 1.5% at 1.25 times virus power, 1.2% or 14.4 mV at the virus power
+itself. The virus run is the testbench's full-rate run of random symbols at
+2.75 bits per channel symbol (``+test=virus``), with both tiles and all
+SRAMs busy, in func mode. The IR maps are handed over at 1.25 times virus
+power.
 
 Memory BIST
 -----------
@@ -354,7 +827,52 @@ Each wrapper compares its own read data and keeps a sticky fail flag. The
 flags are cleared by rst_n and at BIST start only, never by the soft reset.
 STATUS shows BIST done, and three registers show the 13 flags.
 
+The March makes ten passes over 256 words, 2,560 operations a port, and port
+B of the reorder macro follows port A, so a run takes at least 5,120 core
+cycles (37 us). BIST must pass in the testbench on the final netlist.
+
 Port B of the reorder macro is clocked through a glitch-free clock mux. When
 link_clk has stopped, its link-side enable is cleared asynchronously from the
 core domain while port B's enables are low, so BIST needs only SPI and the
 core clock.
+
+Modes and test
+--------------
+
+The constraints have three modes. Each holds its test and BIST controls
+constant by case analysis.
+
+=====  ==========  ==================  ================  ===========================
+mode   core_clk    test_mode, scan_en  BIST enables,     timed
+                                       port B select
+=====  ==========  ==================  ================  ===========================
+func   7.2727 ns   0, 0                0                 every clock and port budget
+bist   7.2727 ns   0, 0                1                 BIST paths, port B on
+                                                         core_clk
+shift  40 ns       1, 1                not set           scan chains on core_clk
+=====  ==========  ==================  ================  ===========================
+
+In test mode (test_mode = 1) the link and SPI domains run on core_clk, the
+reset synchronizers are bypassed by rst_n, and scan_en opens every clock
+gate. The link and SPI clocks then do not exist as clocks of their own, and
+every pin but the clock, reset and test pins has a tester budget of 40% of
+the shift period (16 ns).
+
+Scan
+~~~~
+
+Scan uses three chains of about equal length. The chains are stitched by
+placement after global placement, so each follows the location of its flops,
+and they are shifted at 25 MHz from core_clk. The chain lengths follow from
+the flop count of the final netlist.
+
+A chain that passes from one clock tree to another (core, link, SPI or the
+port B branch) goes through a lockup latch (sg13g2_dllrq_1). The trees all
+run on core_clk in shift but have different insertion delays, and the latch
+gives the hold of that hop half a shift cycle. No chain ends on a
+synchronizer's first stage, so that the output of that flop drives only its
+second stage and a short scan hop, never the long route to a scan_out pad.
+scan_out is gated by test_mode and is 0 outside test mode.
+
+A scan shift simulation on the final netlist passes a pattern through every
+chain.
