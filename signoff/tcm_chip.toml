@@ -1,0 +1,31 @@
+include = "signoff/tcm_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/tcm_chip.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_port_check.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/models/sram_port_check.sv"]
+
+# the pads' views beside the cells'
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
