@@ -41,12 +41,12 @@ export NETLIST := $(BUILD)/synth/tcm_chip.v
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all ci synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early clean FORCE
+.PHONY: all ci function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early clean FORCE
 
 all: place reports check-floorplan
 
 # the flow through global placement and its checks
-ci: place reports check-floorplan check-floorplan-test early
+ci: function place reports check-floorplan check-floorplan-test early
 
 # Content stamps: each holds the checksums of a stage's inputs and is
 # rewritten only when they change, so that a stage reruns on new content and
@@ -146,6 +146,13 @@ early: $(BUILD)/4_place.odb
 # reference model cases
 model:
 	python3 model/gen_cases.py
+
+model-check:
+	python3 model/check_model.py
+
+# the RTL against its bench: lock, design description, every bench run, mutants
+function:
+	signoff run signoff/tcm_chip.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

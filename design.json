@@ -54,6 +54,7 @@
   "bench": {
     "top": "tcm_chip_tb",
     "files": [
+      "tb/models/sram_port_check.sv",
       "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv",
       "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
       "tb/link_source.sv",
@@ -74,8 +75,9 @@
       "+test=length",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault +fault_macro=7",
-      "+test=resets",
+      "+test=bist_fault +fault_macro=9 +fault_sessions=10",
+      "+test=bist_fault +fault_macro=12 +fault_sessions=10",
+      "+test=resets +sram_check_from_ns=3100",
       "+test=reset_sweep",
       "+test=spi_reset"
     ]
