@@ -442,12 +442,16 @@ core part holds its reset after CTRL is cleared until the link part has
 acknowledged the reset through a synchronizer, and the link part leaves reset
 two link cycles after the core part. Neither port of the input FIFO or the
 reorder buffer transfers until both sides have left reset, and link_in_ready
-and link_out_valid are low while the datapath is in reset. When link_clk has
-stopped (no edge seen for 64 core cycles), the core part does not wait for
-the acknowledge.
+and link_out_valid are low while the datapath is in reset. The link part
+asserts its reset through its reset synchronizer without a clock edge, so the
+acknowledge returns within three core cycles even when link_clk has stopped.
 
 After rst_n rises the SPI front end stays in reset until spi_cs_n has been
-high, so a frame that the reset cut is ignored.
+high, so a frame that the reset cut is ignored. The core domain follows
+spi_cs_n through a synchronizer during rst_n too, so a frame whose spi_cs_n
+falls as rst_n rises or later is served, the first access after the reset. A
+frame whose spi_cs_n fell 25 ns (half an spi_sck period) or more before rst_n
+rose is ignored. In between, the frame is either served whole or ignored.
 
 The minimum lengths follow from what each reset must clear:
 

@@ -131,27 +131,30 @@ module tcm_spi (
     .q     (request_sync)
   );
 
+  // The chip select is followed during rst_n too, so that a host whose
+  // spi_cs_n was high through the reset may start a frame in the first cycle
+  // after it. rst_n must last three core cycles for this (its minimum is 40 ns).
   sync_2ff u_cs_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (spi_cs_n),
     .q     (cs_high_sync)
   );
+
+  always_ff @(posedge core_clk)
+    armed <= cs_high_sync || (armed && core_rst_n);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       request_seen <= 1'b0;
       acknowledge <= 1'b0;
       read_hold <= '0;
-      armed <= 1'b0;
     end else begin
       request_seen <= request_sync;
       if (reg_access) begin
         acknowledge <= request_sync;
         read_hold <= reg_rdata;
       end
-      if (cs_high_sync)
-        armed <= 1'b1;
     end
 
 endmodule
