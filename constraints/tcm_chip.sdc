@@ -91,9 +91,11 @@ if {!$test} {
     set_output_delay -clock link_out_clk -min 0.0 $link_outputs
 
     # SPI, 40% of the period on both edges of the host
+    # A mode-0 host changes spi_cs_n and spi_mosi on the falling edge of
+    # spi_sck, so their share counts from that edge.
     set spi_budget [expr {0.4 * 50.0}]
-    set_input_delay -clock spi_clk -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
-    set_input_delay -clock spi_clk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+    set_input_delay -clock spi_clk -clock_fall -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
+    set_input_delay -clock spi_clk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
     set_output_delay -clock spi_clk -max $spi_budget [get_ports spi_miso]
     set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
@@ -118,8 +120,11 @@ if {!$test} {
 
 # forwarded clock
 # link_out_clk carries a clock, not data, and the data ports are timed
-# against it, so its own pad path is only bounded to one link cycle.
-set_max_delay 10.0 -to [get_ports link_out_clk]
+# against it, so its own pad path is only bounded to one link cycle. In shift
+# it forwards core_clk, against which the tester samples nothing, so there the
+# bound is the part of the shift cycle that the tester's share leaves.
+set forward_bound [expr {$test ? 0.6 * $core_period : 10.0}]
+set_max_delay $forward_bound -to [get_ports link_out_clk]
 # Hold on a clock seen as data would compare an edge with itself.
 set_false_path -hold -to [get_ports link_out_clk]
 
