@@ -24,8 +24,9 @@ to 17 come from a second reading of the plan and the requirements.
      - high
      - Four fixed 64-word slots. A Gray count of finished slots steps by one
        per block, and a second one returns freed slots.
-     - bench run ``test=virus`` with a link clock off its nominal period, so
-       that the counts are sampled at every phase, compared with the model
+     - bench run ``test=jitter``, with the link clock off its nominal period
+       and jittered so that the counts are sampled at every phase, compared
+       with the model
    * - 2
      - At 2.25 and 2.75 bits per symbol a block is 49.5 or 60.5 words, so
        padding the last word would send 2 extra bytes every 198 or 242
@@ -42,8 +43,9 @@ to 17 come from a second reading of the plan and the requirements.
      - high
      - The late candidate (k = 7 in group 0) is added and compared in the
        second cycle from the metric register.
-     - read-before-write assertions in the ACS array at ACS_WIDTH 8, and
-       ``FIGURE cycles_per_symbol`` of ``test=virus`` at most 7.5
+     - read-before-write assertions in the ACS array, run by the tile's unit
+       bench at ACS_WIDTH 8 and 4 and by every chip-level run at the chosen
+       width, and ``FIGURE cycles_per_symbol`` of ``test=virus``
    * - 4
      - link_in_ready timed against link_in_clk leaves 5.7 ns for the output
        pad (3.57 ns derated), the input pad and flop and a die-wide link
@@ -90,15 +92,15 @@ to 17 come from a second reading of the plan and the requirements.
      - medium
      - One datapath soft reset covers both domains, and the datapath is in
        reset while either part is.
-     - bench run ``test=reset_xfer``, soft reset swept over the cycles of a
-       FIFO transfer, then a new stream
+     - bench run ``test=reset_sweep``, soft reset swept over the cycles of a
+       FIFO transfer and of the first slot-count crossing, then a new stream
    * - 9
      - rst_n released during an SPI frame lets the bit counter start
        mid-frame, so a shifted address or a spurious write can follow.
      - medium
      - After rst_n the SPI front end stays in reset until spi_cs_n has been
        high.
-     - bench run ``test=reset_spi``, rst_n released at each spi_sck edge of
+     - bench run ``test=spi_reset``, rst_n released at each spi_sck edge of
        a read and a write frame
    * - 10
      - At ACS_WIDTH 4 the chip needs about 12.9 cycles per 4D symbol, and a
@@ -137,7 +139,9 @@ to 17 come from a second reading of the plan and the requirements.
        flags, so a macro with a stuck bit reads as passing.
      - high
      - The flags are reset only by rst_n and at BIST start.
-     - bench run ``test=bist`` with a stuck bit injected into one macro
+     - bench runs ``test=bist_fault`` with a stuck bit in a tile decision
+       bank and in the reorder macro, the flag read while the datapath is
+       still in soft reset
    * - 15
      - After rst_n the chip would accept symbols at the default rate before
        the host could write rate and length, and a stream's head would be
@@ -145,8 +149,8 @@ to 17 come from a second reading of the plan and the requirements.
      - high
      - CTRL.SOFT_RESET comes out of rst_n set, so link_in_ready stays low
        until the host releases it.
-     - bench run ``test=reset_first``, demodulator waiting with data at
-       rst_n release
+     - bench run ``test=resets``, demodulator waiting with data at rst_n
+       release
    * - 16
      - With link_in_clk stopped, the glitch-free mux of port B cannot hand
        over to core_clk and the soft reset never reaches the link side, so
