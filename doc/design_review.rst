@@ -107,8 +107,10 @@ to 17 come from a second reading of the plan and the requirements.
        goal locked at 7.5 would fail.
      - high
      - The throughput goal scales with the width set by the first
-       synthesis.
-     - sign-off goal check on ``test=virus``
+       synthesis. That synthesis set ACS_WIDTH to 4, so the goal is 15
+       cycles; the locked limit still states 7.5 and is listed as open.
+     - ``FIGURE cycles_per_symbol`` of ``test=virus`` (13.05 at width 4) and
+       the sign-off goal check
    * - 11
      - Every SRAM input needs hold time (A_DIN about 1.08 ns at the slow
        corner) against a register's 0.33 ns clock-to-output, so each pin
