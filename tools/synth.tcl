@@ -52,7 +52,8 @@ set_dont_touch [get_cells u_pad_*]
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 file mkdir $out_dir
 write_netlist -flat -paths $out_dir/$top.v

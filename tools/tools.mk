@@ -14,3 +14,25 @@ layout = $(LAYPNR) -exit $(1) > $(2) 2>&1
 
 # the tools' own files that a stage reads
 SYNTH_SCRIPT := tools/synth.tcl
+
+# equivalence of a layout stage with the RTL
+EQCHECK ?= eqcheck
+
+# layout cells without logic, left out of the netlist that is checked
+EQUIV_PHYSICAL_CELLS := bondpad_70x70 sg13g2_Corner sg13g2_Filler*
+
+# netlist of a database: $(call write_netlist,ODB,NETLIST,LOG)
+write_netlist = EQUIV_DB=$(1) EQUIV_NETLIST=$(2) EQUIV_PHYSICAL_CELLS='$(EQUIV_PHYSICAL_CELLS)' \
+    $(LAYPNR) -exit tools/equiv.tcl > $(3) 2>&1
+
+# reference of the RTL without some outputs: $(call reference,FILELIST,PORTS,OUT,LOG)
+# --all-boxes keeps the pads that nothing reads yet (scan_in), as synthesis
+# does by set_dont_touch, or they have no partner in the check.
+reference = $(GATESYN) ref --top tcm_chip $(foreach lib,$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS),--lib $(lib)) \
+    --all-boxes $(foreach port,$(2),--remove-port $(port)) --threads $(THREADS) \
+    -o $(3) --findings $(basename $(3)).findings $(shell sed -e 's|//.*||' $(1)) > $(4) 2>&1
+
+# check of a netlist against the reference: $(call equiv,NETLIST,REFERENCE,STAGES,PORTS,RUNDIR,OPTIONS)
+equiv = python3 tools/equiv.py --eqcheck $(EQCHECK) --netlist $(1) --reference $(2) --stages $(3) --remove-port $(4) --run $(5) \
+    --template tools/equiv.yaml --lib $(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS) \
+    --clock $(EQUIV_CLOCKS) --constant $(EQUIV_CONSTANTS) --threads $(THREADS) --budget $(EQUIV_BUDGET) $(6)
