@@ -41,12 +41,12 @@ export NETLIST := $(BUILD)/synth/tcm_chip.v
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all ci function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early clean FORCE
+.PHONY: all ci function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early equiv equiv-test clean FORCE
 
 all: place reports check-floorplan
 
 # the flow through global placement and its checks
-ci: function place reports check-floorplan check-floorplan-test early
+ci: function place reports check-floorplan check-floorplan-test early equiv equiv-test
 
 # Content stamps: each holds the checksums of a stage's inputs and is
 # rewritten only when they change, so that a stage reruns on new content and
@@ -143,6 +143,35 @@ check-floorplan-test: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	signoff run signoff/tcm_chip.toml --early $(BUILD)/4_place.def
 
+# equivalence of the placed netlist with the RTL
+EQUIV := $(BUILD)/equiv
+EQUIV_CLOCKS := core_clk link_in_clk spi_sck
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_REMOVED := scan_out
+EQUIV_BUDGET := 300
+
+$(BUILD)/4_place.v: $(BUILD)/4_place.odb tools/equiv.tcl
+	$(call write_netlist,$(BUILD)/4_place.odb,$@,$(LOGS)/4_place.netlist.log)
+
+# The RTL can be edited after synthesis, so the reference is written only
+# while the files still match the synthesis stamp.
+define same_rtl
+	@tail -n +2 $(STAMPS)/synth.sum | sha256sum --check --quiet || { echo "the RTL differs from the synthesized one, run again"; exit 1; }
+endef
+
+$(EQUIV)/reference.v: $(NETLIST) tools/tools.mk
+	@mkdir -p $(EQUIV)
+	$(same_rtl)
+	$(call reference,$(RTL_LIST),$(EQUIV_REMOVED),$@,$(LOGS)/reference.log)
+	$(same_rtl)
+
+equiv: $(BUILD)/4_place.v $(EQUIV)/reference.v tools/equiv.py tools/equiv.yaml
+	$(call equiv,$(BUILD)/4_place.v,$(EQUIV)/reference.v,$(BUILD)/synth/stages,$(EQUIV_REMOVED),$(EQUIV)/place)
+
+# the check must find a core NAND gate turned into a NOR
+equiv-test: $(BUILD)/4_place.v $(EQUIV)/reference.v tools/equiv.py tools/equiv.yaml
+	$(call equiv,$(BUILD)/4_place.v,$(EQUIV)/reference.v,$(BUILD)/synth/stages,$(EQUIV_REMOVED),$(EQUIV)/test,--break-gate sg13g2_nand2_1 sg13g2_nor2_1 --expect-difference)
+
 # reference model cases
 model:
 	python3 model/gen_cases.py
@@ -156,3 +185,6 @@ function:
 
 clean:
 	rm -rf $(BUILD)
+
+# stages after global placement
+-include flow/backend.mk
