@@ -1,9 +1,11 @@
 // 256x32 two-port SRAM: macro, clock gates, read registers and BIST compare of both ports.
 //
 // Port A runs on the core clock, and port B on b_clk, which the glitch-free mux takes from the
-// link clock in use and from the core clock while BIST tests port B. Each port's macro clock
-// runs only in cycles with an access, and each read register loads on the edge after a read.
-// Both ports compare their read register in BIST and share one sticky fail flag.
+// link clock in use and from the core clock while BIST tests port B. Both BIST bundles pass one
+// register on the core clock beside the macro, so BIST acts one cycle after the controller
+// drives it. Each port's macro clock runs only in cycles with an access, and each read register
+// loads on the edge after a read. Both ports compare their read register in BIST and share one
+// sticky fail flag.
 module sram_dp_256x32 (
   input  logic        a_clk,
   input  logic        rst_n,
@@ -45,16 +47,91 @@ module sram_dp_256x32 (
   output logic        bist_fail
 );
 
+  // Local reset
+  // The wrapper's flops take rst_n from a stage of their own beside the macro, so the reset net
+  // from the tile boundary ends at two flops. The stage's flops are in the scan chains, so
+  // scan_en holds its output inactive during shift, when rst_n is inactive too. An OR is used
+  // rather than a bypass mux, because synthesis merges such a mux with the one upstream and
+  // leaves a timed arc from rst_n around the stage.
+  logic local_released;
+  logic local_rst_n;
+
+  sync_2ff u_local_rst (
+    .clk   (a_clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (local_released)
+  );
+
+  assign local_rst_n = local_released | scan_en;
+
+  // BIST bundle registers
+  // Port B's bundle is taken on the core clock as well. In BIST its pins are timed on the core
+  // clock through the mux, and in function they are held low, as the controller's were.
+  logic       a_macro_bist_en;
+  logic       a_macro_bist_men;
+  logic       a_macro_bist_wen;
+  logic       a_macro_bist_ren;
+  logic [7:0] a_macro_bist_addr;
+  logic       a_macro_bist_data;
+  logic       a_compare_strobe;
+  logic       a_compare_expect;
+  logic       b_macro_bist_en;
+  logic       b_macro_bist_men;
+  logic       b_macro_bist_wen;
+  logic       b_macro_bist_ren;
+  logic [7:0] b_macro_bist_addr;
+  logic       b_macro_bist_data;
+  logic       b_compare_strobe;
+  logic       b_compare_expect;
+
+  always_ff @(posedge a_clk or negedge local_rst_n)
+    if (!local_rst_n) begin
+      a_macro_bist_en <= 1'b0;
+      a_macro_bist_men <= 1'b0;
+      a_macro_bist_wen <= 1'b0;
+      a_macro_bist_ren <= 1'b0;
+      a_macro_bist_addr <= '0;
+      a_macro_bist_data <= 1'b0;
+      a_compare_strobe <= 1'b0;
+      a_compare_expect <= 1'b0;
+      b_macro_bist_en <= 1'b0;
+      b_macro_bist_men <= 1'b0;
+      b_macro_bist_wen <= 1'b0;
+      b_macro_bist_ren <= 1'b0;
+      b_macro_bist_addr <= '0;
+      b_macro_bist_data <= 1'b0;
+      b_compare_strobe <= 1'b0;
+      b_compare_expect <= 1'b0;
+    end else begin
+      a_macro_bist_en <= a_bist_en;
+      a_macro_bist_men <= a_bist_men;
+      a_macro_bist_wen <= a_bist_wen;
+      a_macro_bist_ren <= a_bist_ren;
+      a_macro_bist_addr <= a_bist_addr;
+      a_macro_bist_data <= a_bist_data;
+      a_compare_strobe <= a_bist_cmp;
+      a_compare_expect <= a_bist_expect;
+      b_macro_bist_en <= b_bist_en;
+      b_macro_bist_men <= b_bist_men;
+      b_macro_bist_wen <= b_bist_wen;
+      b_macro_bist_ren <= b_bist_ren;
+      b_macro_bist_addr <= b_bist_addr;
+      b_macro_bist_data <= b_bist_data;
+      b_compare_strobe <= b_bist_cmp;
+      b_compare_expect <= b_bist_expect;
+    end
+
   // Enables seen by the macro
   logic a_access;
   logic a_read;
   logic b_access;
   logic b_read;
 
-  assign a_access = a_bist_en ? a_bist_men : a_men;
-  assign a_read = a_access & (a_bist_en ? a_bist_ren : a_ren);
-  assign b_access = b_bist_en ? b_bist_men : b_men;
-  assign b_read = b_access & (b_bist_en ? b_bist_ren : b_ren);
+  assign a_access = a_macro_bist_en ? a_macro_bist_men : a_men;
+  assign a_read = a_access & (a_macro_bist_en ? a_macro_bist_ren : a_ren);
+  assign b_access = b_macro_bist_en ? b_macro_bist_men : b_men;
+  assign b_read = b_access & (b_macro_bist_en ? b_macro_bist_ren : b_ren);
 
   // Macro
   logic        a_macro_clk;
@@ -87,12 +164,12 @@ module sram_dp_256x32 (
     .A_DOUT      (a_macro_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (a_macro_clk),
-    .A_BIST_EN   (a_bist_en),
-    .A_BIST_MEN  (a_bist_men),
-    .A_BIST_WEN  (a_bist_wen),
-    .A_BIST_REN  (a_bist_ren),
-    .A_BIST_ADDR (a_bist_addr),
-    .A_BIST_DIN  ({32{a_bist_data}}),
+    .A_BIST_EN   (a_macro_bist_en),
+    .A_BIST_MEN  (a_macro_bist_men),
+    .A_BIST_WEN  (a_macro_bist_wen),
+    .A_BIST_REN  (a_macro_bist_ren),
+    .A_BIST_ADDR (a_macro_bist_addr),
+    .A_BIST_DIN  ({32{a_macro_bist_data}}),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (b_macro_clk),
     .B_MEN       (b_men),
@@ -104,12 +181,12 @@ module sram_dp_256x32 (
     .B_DOUT      (b_macro_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (b_macro_clk),
-    .B_BIST_EN   (b_bist_en),
-    .B_BIST_MEN  (b_bist_men),
-    .B_BIST_WEN  (b_bist_wen),
-    .B_BIST_REN  (b_bist_ren),
-    .B_BIST_ADDR (b_bist_addr),
-    .B_BIST_DIN  ({32{b_bist_data}}),
+    .B_BIST_EN   (b_macro_bist_en),
+    .B_BIST_MEN  (b_macro_bist_men),
+    .B_BIST_WEN  (b_macro_bist_wen),
+    .B_BIST_REN  (b_macro_bist_ren),
+    .B_BIST_ADDR (b_macro_bist_addr),
+    .B_BIST_DIN  ({32{b_macro_bist_data}}),
     .B_BIST_BM   ({32{1'b1}})
   );
 
@@ -117,8 +194,8 @@ module sram_dp_256x32 (
   logic a_read_pending;
   logic a_read_clk;
 
-  always_ff @(posedge a_clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge a_clk or negedge local_rst_n)
+    if (!local_rst_n)
       a_read_pending <= 1'b0;
     else
       a_read_pending <= a_read;
@@ -130,8 +207,8 @@ module sram_dp_256x32 (
     .gated_clk   (a_read_clk)
   );
 
-  always_ff @(posedge a_read_clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge a_read_clk or negedge local_rst_n)
+    if (!local_rst_n)
       a_dout <= '0;
     else
       a_dout <= a_macro_dout;
@@ -143,8 +220,8 @@ module sram_dp_256x32 (
   logic b_read_pending;
   logic b_read_clk;
 
-  always_ff @(posedge b_clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge b_clk or negedge local_rst_n)
+    if (!local_rst_n)
       b_read_pending <= 1'b0;
     else
       b_read_pending <= b_read;
@@ -156,23 +233,23 @@ module sram_dp_256x32 (
     .gated_clk   (b_read_clk)
   );
 
-  always_ff @(posedge b_read_clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge b_read_clk or negedge local_rst_n)
+    if (!local_rst_n)
       b_dout <= '0;
     else
       b_dout <= b_macro_dout;
 
   // BIST compare
-  // The port B term is live only while b_bist_en is high, when b_clk runs on the core clock,
-  // so it is a core-to-core path into the flag.
+  // The port B term is live only while port B's BIST_EN is high, when b_clk runs on the core
+  // clock, so it is a core-to-core path into the flag.
   logic a_mismatch;
   logic b_mismatch;
 
-  assign a_mismatch = a_bist_en & a_bist_cmp & (a_dout != {32{a_bist_expect}});
-  assign b_mismatch = b_bist_en & b_bist_cmp & (b_dout != {32{b_bist_expect}});
+  assign a_mismatch = a_macro_bist_en & a_compare_strobe & (a_dout != {32{a_compare_expect}});
+  assign b_mismatch = b_macro_bist_en & b_compare_strobe & (b_dout != {32{b_compare_expect}});
 
-  always_ff @(posedge a_clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge a_clk or negedge local_rst_n)
+    if (!local_rst_n)
       bist_fail <= 1'b0;
     else if (a_bist_clear | b_bist_clear)
       bist_fail <= 1'b0;

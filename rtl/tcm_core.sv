@@ -60,9 +60,57 @@ module tcm_core (
     .link_stopped  (link_stopped)
   );
 
+  // Local reset stages
+  // The splitter and each tile take their datapath reset from a stage of their own, asserted at
+  // once and released two core edges later, so that no reset net spans the die from one flop.
+  // The core sides of the input FIFO and the reorder buffer have such stages already.
+  logic splitter_dp_rst_n;
+  logic tile0_dp_rst_n;
+  logic tile1_dp_rst_n;
+
+  reset_sync u_splitter_dp_rst (
+    .clk       (core_clk),
+    .rst_n     (core_dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (splitter_dp_rst_n)
+  );
+
+  reset_sync u_tile0_dp_rst (
+    .clk       (core_clk),
+    .rst_n     (core_dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (tile0_dp_rst_n)
+  );
+
+  reset_sync u_tile1_dp_rst (
+    .clk       (core_clk),
+    .rst_n     (core_dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (tile1_dp_rst_n)
+  );
+
   // Register configuration
   logic [1:0]  rate;
   logic [31:0] length;
+
+  // Rate copies of the tiles
+  // RATE takes writes only while CTRL.SOFT_RESET is set, and the datapath reset covers every
+  // such write and the cycle after it. A copy loaded during the datapath reset therefore equals
+  // RATE whenever its tile runs, and the long net from the register file ends at the copy.
+  logic [1:0] tile0_rate;
+  logic [1:0] tile1_rate;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      tile0_rate <= 2'd3;
+    else if (!core_dp_rst_n)
+      tile0_rate <= rate;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      tile1_rate <= 2'd3;
+    else if (!core_dp_rst_n)
+      tile1_rate <= rate;
 
   // Input link and FIFO
   logic       fifo_wr_en;
@@ -125,7 +173,7 @@ module tcm_core (
 
   tcm_splitter u_splitter (
     .clk         (core_clk),
-    .rst_n       (core_dp_rst_n),
+    .rst_n       (splitter_dp_rst_n),
     .length      (length),
     .fifo_empty  (fifo_rd_empty),
     .fifo_data   (fifo_rd_data),
@@ -231,9 +279,9 @@ module tcm_core (
   tcm_tile u_tile0 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .dp_rst_n    (core_dp_rst_n),
+    .dp_rst_n    (tile0_dp_rst_n),
     .scan_en     (scan_en),
-    .rate        (rate),
+    .rate        (tile0_rate),
     .load_ready  (load0_ready),
     .load_valid  (load0_valid),
     .load_start  (load0_start),
@@ -263,9 +311,9 @@ module tcm_core (
   tcm_tile u_tile1 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .dp_rst_n    (core_dp_rst_n),
+    .dp_rst_n    (tile1_dp_rst_n),
     .scan_en     (scan_en),
-    .rate        (rate),
+    .rate        (tile1_rate),
     .load_ready  (load1_ready),
     .load_valid  (load1_valid),
     .load_start  (load1_start),

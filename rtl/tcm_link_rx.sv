@@ -44,13 +44,28 @@ module tcm_link_rx (
       q_q <= link_in_q;
     end
 
+  // Stream length
+  // LENGTH is static while the link part runs, so its derived values are registered. They are
+  // valid one edge after reset, and the FIFO's write side opens two edges later at the earliest.
+  logic        finite;
+  logic [31:0] last_index;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      finite <= 1'b0;
+      last_index <= '0;
+    end else begin
+      finite <= length != 32'd0;
+      last_index <= length - 32'd1;
+    end
+
   // Accepted-symbol count
   logic        stream_full;
   logic [31:0] accepted;
   logic        taking;
   logic        last_symbol;
 
-  assign last_symbol = length != 32'd0 && accepted + 32'd1 == length;
+  assign last_symbol = finite && accepted == last_index;
   assign taking = valid_q && !stream_full && fifo_wr_active;
   assign fifo_wr_en = taking && !fifo_wr_full;
   assign fifo_wr_data = {q_q, i_q};

@@ -42,16 +42,16 @@ module tcm_link_tx (
   logic [2:0]  last_byte_bits;
   logic [7:0]  last_block_byte;
 
-  assign endless = length == 32'd0;
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      endless <= 1'b1;
       stream_steps <= '0;
       stream_bits <= '0;
       last_byte_index <= '0;
       last_byte_bits <= '0;
       last_block_byte <= '0;
     end else begin
+      endless <= length == 32'd0;
       stream_steps <= 31'((33'(length) + 33'd3) >> 2);
       stream_bits <= {stream_steps, 3'b000} + (rate[0] ? {3'b000, stream_steps} : 34'd0) + (rate[1] ? {2'b00, stream_steps, 1'b0} : 34'd0);
       last_byte_index <= 31'((stream_bits + 34'd7) >> 3) - 31'd1;

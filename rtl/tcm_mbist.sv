@@ -2,8 +2,9 @@
 //
 // A start pulse raises running, which holds the datapath in soft reset, and after a settling
 // time the twelve tile macros and port A of the reorder macro run the March together. Port B
-// follows once the glitch-free mux has moved it onto the core clock. The wrappers compare their
-// own read registers two cycles after each read and keep sticky flags, which pass through here.
+// follows once the glitch-free mux has moved it onto the core clock. Every wrapper takes the
+// bundle into a register beside its macro, compares its own read register and keeps a sticky
+// flag, which passes through here.
 module tcm_mbist (
   input  logic        clk,
   input  logic        rst_n,
@@ -244,8 +245,9 @@ module tcm_mbist (
     end
 
   // Compare pipeline
-  // A read on the pins in cycle N reaches the wrapper's read register after edge N+2, so
-  // bist_cmp and bist_expect follow the pins by two cycles.
+  // A read on the macro pins in cycle N reaches the wrapper's read register after edge N+2.
+  // The wrapper delays the pins and the compare inputs by the same register, so bist_cmp and
+  // bist_expect follow the read driven here by two cycles.
   logic read_a;
   logic read_b;
   logic expect_stage_a;

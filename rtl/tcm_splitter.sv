@@ -38,16 +38,23 @@ module tcm_splitter (
   localparam logic [7:0] NextResume = 8'd80;
 
   // Stream length in steps
+  // LENGTH is static while the splitter runs, so its derived values are registered. They are
+  // valid one edge after reset, and the first symbol leaves the FIFO two edges later at the
+  // earliest, because the write pointer passes a synchronizer first.
   logic        endless;
   logic [30:0] stream_steps;
-
-  assign endless = length == 32'd0;
+  logic [31:0] last_symbol;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      endless <= 1'b1;
       stream_steps <= '0;
-    else
+      last_symbol <= '0;
+    end else begin
+      endless <= length == 32'd0;
       stream_steps <= 31'((33'(length) + 33'd3) >> 2);
+      last_symbol <= length - 32'd1;
+    end
 
   // Step assembly
   logic [39:0] symbols;
@@ -88,7 +95,7 @@ module tcm_splitter (
       all_in <= 1'b0;
     end else if (fifo_pop) begin
       popped <= popped + 32'd1;
-      if (!endless && popped + 32'd1 == length)
+      if (!endless && popped == last_symbol)
         all_in <= 1'b1;
     end
 
@@ -112,16 +119,31 @@ module tcm_splitter (
   // The compare is registered and lags the step count by one cycle. That is
   // safe because a real step never issues in the cycle after another issue,
   // and for padding steps the compare is false either way.
+  // step_ahead < stream_steps is found without a magnitude compare: the count
+  // starts at 32 and steps by one, so it is below a longer stream until it
+  // has once been equal to the stream's step count.
   logic issued_before;
+  logic short_stream;
+  logic ahead_reached;
+  logic ahead_equal;
+  logic ahead_below;
+
+  assign short_stream = stream_steps[30:6] == '0 && stream_steps[5:0] <= 6'd32;
+  assign ahead_equal = step_ahead == stream_steps;
+  assign ahead_below = !short_stream && !ahead_reached && !ahead_equal;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       next_holds_output <= 1'b0;
+      ahead_reached <= 1'b0;
       issued_before <= 1'b0;
     end else begin
-      next_holds_output <= endless || step_ahead < stream_steps;
+      next_holds_output <= endless || ahead_below;
+      if (ahead_equal)
+        ahead_reached <= 1'b1;
       issued_before <= issue;
       assert (!(issue && !padding && issued_before));
+      assert (ahead_below == (step_ahead < stream_steps));
     end
 
   assign padding = all_in && fill == 3'd0;

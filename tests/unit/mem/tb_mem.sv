@@ -280,8 +280,9 @@ module tb_mem;
     logic [7:0]  read_addr;
     logic [47:0] word;
 
-    assign read = sp_bist_en ? (sp_bist_men && sp_bist_ren) : (men && ren);
-    assign read_addr = sp_bist_en ? sp_bist_addr : addr;
+    // BIST reaches the macro one register after the controller, so the pins tell the read.
+    assign read = u_ram.u_macro.A_BIST_EN ? (u_ram.u_macro.A_BIST_MEN && u_ram.u_macro.A_BIST_REN) : (men && ren);
+    assign read_addr = u_ram.u_macro.A_BIST_EN ? u_ram.u_macro.A_BIST_ADDR : addr;
     assign word = u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[read_addr];
 
     mem_scoreboard #(
@@ -421,11 +422,11 @@ module tb_mem;
 
   initial b_check = 1'b1;
 
-  assign a_read = a_bist_en ? (a_bist_men && a_bist_ren) : (a_men && a_ren);
-  assign a_read_addr = a_bist_en ? a_bist_addr : a_addr;
+  assign a_read = u_dp.u_macro.A_BIST_EN ? (u_dp.u_macro.A_BIST_MEN && u_dp.u_macro.A_BIST_REN) : (a_men && a_ren);
+  assign a_read_addr = u_dp.u_macro.A_BIST_EN ? u_dp.u_macro.A_BIST_ADDR : a_addr;
   assign a_word = u_dp.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a_read_addr];
-  assign b_read = b_bist_en ? (b_bist_men && b_bist_ren) : (b_men && b_ren);
-  assign b_read_addr = b_bist_en ? b_bist_addr : b_addr;
+  assign b_read = u_dp.u_macro.B_BIST_EN ? (u_dp.u_macro.B_BIST_MEN && u_dp.u_macro.B_BIST_REN) : (b_men && b_ren);
+  assign b_read_addr = u_dp.u_macro.B_BIST_EN ? u_dp.u_macro.B_BIST_ADDR : b_addr;
   assign b_word = u_dp.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[b_read_addr];
 
   mem_scoreboard #(
@@ -506,7 +507,7 @@ module tb_mem;
 
   // Datapath reset during BIST
   always @(posedge core_clk)
-    if (sp_bist_en || a_bist_en || b_bist_en)
+    if (sp_bist_en || a_bist_en || b_bist_en || u_dp.u_macro.A_BIST_EN || u_dp.u_macro.B_BIST_EN)
       check(!core_dp_rst_n && !link_dp_rst_n, "datapath out of reset while a BIST_EN is high");
 
   // Reset order
