@@ -4,13 +4,15 @@
 // synchronizer in its domain has seen the other enable low, so the two enables are never high
 // together. clk0 is gated by its enable, and the output mux is steered by the clk1 enable, which
 // changes only while both mux inputs are low. If clk0 has stopped its enable cannot fall on an
-// edge, so clk0_stopped clears the clk0 side asynchronously once sel asks for clk1.
+// edge, so clk0_stopped clears the clk0 side asynchronously once sel asks for clk1. In test mode
+// the output is clk1 whatever the enables hold, since scan shifts data through their flops.
 module clock_mux_glitchfree (
   input  logic clk0,
   input  logic clk1,
   input  logic sel,
   input  logic rst_n,
   input  logic clk0_stopped,
+  input  logic test_mode,
   output logic clk_out
 );
 
@@ -28,7 +30,7 @@ module clock_mux_glitchfree (
   // flop but the first synchronizer stage already holds its reset value. The stopped-clock clear
   // acts only while sel is high and clk1 has not yet been enabled, and the BIST controller keeps
   // port B idle for that whole handover.
-  assign clk0_rst_n = rst_n & ~(sel & clk0_stopped);
+  assign clk0_rst_n = rst_n & ~(sel & clk0_stopped & ~test_mode);
   assign clk0_request = ~sel & ~clk1_enable;
 
   sync_2ff u_clk0_sync (
@@ -68,10 +70,14 @@ module clock_mux_glitchfree (
 
   // Output select
   // The S pin of u_output is the case-analysis point of the select: 0 in func, 1 in bist.
+  logic output_select;
+
+  assign output_select = clk1_enable | test_mode;
+
   sg13g2_mux2_2 u_output (
     .A0 (clk0_gated),
     .A1 (clk1),
-    .S  (clk1_enable),
+    .S  (output_select),
     .X  (clk_out)
   );
 

@@ -223,6 +223,7 @@ module tcm_reorder (
     .sel          (portb_core_sel),
     .rst_n        (core_rst_n),
     .clk0_stopped (link_stopped),
+    .test_mode    (test_mode),
     .clk_out      (portb_clk)
   );
 

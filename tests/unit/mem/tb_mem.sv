@@ -357,6 +357,7 @@ module tb_mem;
     .sel          (portb_core_sel),
     .rst_n        (core_rst_n),
     .clk0_stopped (link_stopped),
+    .test_mode    (1'b0),
     .clk_out      (portb_clk)
   );
 
