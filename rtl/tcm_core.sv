@@ -93,25 +93,6 @@ module tcm_core (
   logic [1:0]  rate;
   logic [31:0] length;
 
-  // Rate copies of the tiles
-  // RATE takes writes only while CTRL.SOFT_RESET is set, and the datapath reset covers every
-  // such write and the cycle after it. A copy loaded during the datapath reset therefore equals
-  // RATE whenever its tile runs, and the long net from the register file ends at the copy.
-  logic [1:0] tile0_rate;
-  logic [1:0] tile1_rate;
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)
-      tile0_rate <= 2'd3;
-    else if (!core_dp_rst_n)
-      tile0_rate <= rate;
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)
-      tile1_rate <= 2'd3;
-    else if (!core_dp_rst_n)
-      tile1_rate <= rate;
-
   // Input link and FIFO
   logic       fifo_wr_en;
   logic [9:0] fifo_wr_data;
@@ -281,7 +262,7 @@ module tcm_core (
     .rst_n       (core_rst_n),
     .dp_rst_n    (tile0_dp_rst_n),
     .scan_en     (scan_en),
-    .rate        (tile0_rate),
+    .rate        (rate),
     .load_ready  (load0_ready),
     .load_valid  (load0_valid),
     .load_start  (load0_start),
@@ -313,7 +294,7 @@ module tcm_core (
     .rst_n       (core_rst_n),
     .dp_rst_n    (tile1_dp_rst_n),
     .scan_en     (scan_en),
-    .rate        (tile1_rate),
+    .rate        (rate),
     .load_ready  (load1_ready),
     .load_valid  (load1_valid),
     .load_start  (load1_start),

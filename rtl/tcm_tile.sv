@@ -39,6 +39,19 @@ module tcm_tile
   output logic        busy
 );
 
+  // Rate copy
+  // RATE takes writes only while CTRL.SOFT_RESET is set, and the datapath reset covers every
+  // such write and the cycle after it. A copy loaded during the datapath reset therefore equals
+  // RATE whenever the tile runs, and the long net from the register file ends at the copy.
+  logic [1:0] tile_rate;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      tile_rate <= 2'd3;
+    else if (!dp_rst_n)
+      tile_rate <= rate;
+
+
   // Symbol buffers
   logic [1:0]       symbol_men;
   logic [1:0]       symbol_wen;
@@ -268,7 +281,7 @@ module tcm_tile
     .clk           (clk),
     .rst_n         (dp_rst_n),
     .scan_en       (scan_en),
-    .rate          (rate),
+    .rate          (tile_rate),
     .symbol_load   (symbol_load),
     .symbol_erase  (symbol_erase),
     .symbol        (symbol_dout[active_buffer]),
@@ -329,7 +342,7 @@ module tcm_tile
   tcm_reslice u_reslice (
     .clk           (clk),
     .rst_n         (dp_rst_n),
-    .rate          (rate),
+    .rate          (tile_rate),
     .step_valid    (step_valid),
     .step_last     (step_last),
     .step_address  (step_address),
@@ -348,7 +361,7 @@ module tcm_tile
   tcm_pack u_pack (
     .clk       (clk),
     .rst_n     (dp_rst_n),
-    .rate      (rate),
+    .rate      (tile_rate),
     .start     (trace_start),
     .slot      (slot),
     .word_valid(word_valid),
