@@ -45,6 +45,13 @@ if {!$test} {
 # behind the clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    # Before the tree, the planned lead of the SRAM clocks: the tree clocks
+    # the 13 macros about 0.5 ns ahead of their registers, which the SRAM read
+    # paths need, so the registers get 0.5 ns of ideal latency and the macros
+    # none.
+    set_clock_latency 0.5 [get_clocks core_clk]
+    set_clock_latency 0.0 [get_pins -hierarchical {*u_macro/A_CLK *u_macro/B_CLK}]
 }
 
 # on-chip variation

@@ -31,6 +31,19 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "keep-out: $moved cells moved out"
+
+# electrical and setup repair on placement parasitics, then legal rows
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Legalization moves some repaired cells far from where repair put them, so
+# setup is repaired once more on the legal rows.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
 estimate_parasitics -placement
 
 report_design_area
