@@ -36,12 +36,14 @@ puts "keep-out: $moved cells moved out"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+join_regions
 detailed_placement
 
 # Legalization moves some repaired cells far from where repair put them, so
 # setup is repaired once more on the legal rows.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+join_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement

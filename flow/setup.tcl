@@ -97,3 +97,27 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }
+
+# The detailed placer keeps cells of no group out of a tile region, so
+# cells that repairs added inside a tile join its group before each
+# legalization.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+                set cell [$inst getBBox]
+                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "regions: $joined added cells joined their tile"
+}

@@ -258,8 +258,11 @@ def main():
             faults.append(f"no region u_tile{tile}")
             continue
         prefix = re.compile(rf"^u_core[./]u_tile{tile}[./]")
+        # A tie cell that holds a macro's mask pin high sits at that pin, which
+        # may lie in the macro's halo at the region's edge.
         outside = [name for name, component in components.items()
                    if prefix.match(name) and component[1] is not None and component[0] not in (SINGLE, DUAL)
+                   and not component[0].startswith(("sg13g2_tiehi", "sg13g2_tielo"))
                    and not (region[0] <= component[1] <= region[2] and region[1] <= component[2] <= region[3])]
         if outside:
             faults.append(f"{len(outside)} cells of u_tile{tile} outside its region, such as {outside[0]}")
