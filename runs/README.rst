@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 3% setup uncertainty, func mode unless
+noted; before the clock tree the clocks are ideal and the parasitics are
+placement estimates. Area is cell area without pads and macros. A record of
+each run is in the .rst file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date, time (UTC)
+     - RTL commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells / area (um2)
+     - record
+   * - 2026-12-23 23:05
+     - before 5d56c84, ACS_WIDTH 8
+     - global placement
+     - -3.641
+     - -868.8
+     - -0.725
+     - not routed
+     - not routed
+     - 42,284 / 758,661 (51.6%)
+     - 2026-12-23_first_synthesis.rst
+   * - 2026-12-23 23:55
+     - 5d56c84, both widths
+     - synthesis
+     - -0.51 (width 4), -0.53 (width 8), estimates
+     -
+     -
+     -
+     -
+     - 31,825 and 38,327 cells
+     - 2026-12-23_first_synthesis.rst
+   * - 2026-12-24 00:14
+     - e9875a3
+     - placement (repair inside global placement only)
+     - -0.146
+     - -1.13
+     - -0.725
+     - not routed
+     - not routed
+     - 31,825 cells at synthesis
+     - 2026-12-24_placement_timing.rst
+   * - 2026-12-24 00:42
+     - 844ff0f
+     - placement, repaired and legal
+     - +0.486
+     - 0.0
+     - -0.680
+     - not routed
+     - not routed
+     - 660,066 um2 (44.9%)
+     - 2026-12-24_placement_timing.rst
