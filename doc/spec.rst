@@ -289,7 +289,10 @@ metric register, while the other seven go through the first cycle. Because it
 has the highest k, it wins the final compare only when it is strictly
 better. Every other read of a step finds its element written at least one
 cycle earlier. The RTL asserts this, and at ACS_WIDTH 4 no late candidate is
-needed, because the last group writes state j = 0 in its first cycle.
+needed, because the last group writes state j = 0 in its first cycle. The
+RTL takes the k = 7 candidate in the second cycle for every group and at both
+widths, so that one structure serves all groups; the second cycle compares
+the best of k = 0 to 3, the best of k = 4 to 6 and k = 7.
 
 Decisions
 ~~~~~~~~~
@@ -355,6 +358,13 @@ plus the search, about 12.9 cycles per 4D symbol. The target scales with the
 width to 15 cycles per 4D symbol. The first synthesis sets the width, and the
 target of that width is the one that the sustained run of the testbench
 (``FIGURE cycles_per_symbol``) must meet.
+
+The first synthesis of the complete RTL gave 31,825 cells at ACS_WIDTH 4 and
+38,327 at 8, so the width is 4, the count nearest the planned 30,000
+instances (record 2026-12-23 in runs/). At width 4 the tile's unit testbench
+measured a tile period of 4,594 cycles, and the chip's sustained run
+measured 13.05 cycles per 4D symbol, 10.5 M 4D symbols or 42 M channel
+symbols a second at 137.5 MHz.
 
 The input link carries up to 100 M channel symbols a second, more than the
 tiles take, so the tile period sets the throughput and link_in_ready holds
