@@ -36,6 +36,18 @@ def dropout(symbols, seed):
     return result
 
 
+def near_origin(symbols, seed):
+    """Every channel symbol next to the origin on an axis or a diagonal, so that residues and patterns tie."""
+    generator = random.Random(seed)
+    result = []
+    for _ in symbols:
+        size = generator.choice((1, 3, 5, 7))
+        i = generator.choice((-size, size))
+        q = generator.choice((-size, size))
+        result.append(((i, q), (i, 0), (0, q))[generator.randrange(3)])
+    return result
+
+
 CASES = [
     Case("rate0", 0, 2112, 9.0, 101, "2.0 bits per symbol, Es/N0 9 dB, N = 528, three full blocks"),
     Case("rate1", 1, 2000, 10.0, 102, "2.25 bits per symbol, Es/N0 10 dB, N = 500, three blocks, last byte partly filled"),
@@ -50,6 +62,9 @@ CASES = [
     Case("endless", 1, 0, 10.0, 111, "2.25 bits per symbol, Es/N0 10 dB, L = 0 with 752 steps of input, four complete blocks of 198 bytes", symbols=3008),
     Case("heavy_noise", 3, 2112, 5.0, 112, "2.75 bits per symbol, Es/N0 5 dB, N = 528, many clipped samples, tied candidates and decoding errors"),
     Case("dropout", 0, 2000, 9.0, 113, "2.0 bits per symbol, Es/N0 9 dB, N = 500, stretches of (0, 0) and full-scale impulses, flat metrics at the end of block 1", disturb=dropout),
+    Case("tied_rate0", 0, 1408, 9.0, 114, "2.0 bits per symbol, N = 352, every symbol near the origin on an axis or a diagonal, tied reslicer patterns", disturb=near_origin),
+    Case("tied_rate1", 1, 1408, 10.0, 215, "2.25 bits per symbol, N = 352, symbols as in tied_rate0", disturb=near_origin),
+    Case("tied_rate2", 2, 1408, 11.0, 116, "2.5 bits per symbol, N = 352, symbols as in tied_rate0", disturb=near_origin),
 ]
 
 
