@@ -179,9 +179,9 @@ model:
 model-check:
 	python3 model/check_model.py
 
-# the RTL against its bench: lock, design description, every bench run, mutants
+# the RTL against its bench: lock, design description, every bench run, coverage, mutants
 function:
-	signoff run signoff/tcm_chip.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/tcm_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)
