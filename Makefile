@@ -187,4 +187,4 @@ clean:
 	rm -rf $(BUILD)
 
 # stages after global placement
--include flow/backend.mk
+include flow/backend.mk

@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
     }
     set dont_touch [$inst isDoNotTouch]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
     dict for {pin net} $nets {
@@ -54,21 +55,12 @@ foreach inst [$block getInsts] {
     }
     [$scan findITerm SCD] connect $output
     if {$dont_touch} { $scan setDoNotTouch 1 }
+    if {$group ne "NULL"} { $group addInst $scan }
     incr swapped
 }
 puts "scan: $swapped flip-flops swapped to their twins"
 if {[llength $left]} {
     error "flip-flops with no scan twin: [lrange $left 0 9]"
-}
-
-# regions keep their members
-foreach tile {0 1} {
-    set group [$block findGroup u_tile$tile]
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [regexp "^u_core\[./\]u_tile$tile\[./\]" [$inst getName]]} {
-            $group addInst $inst
-        }
-    }
 }
 
 global_connect

@@ -93,8 +93,15 @@ def read_def(path):
             design["blockages"].append((layer, box))
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
     if section:
-        for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
-            design["regions"][match.group(1)] = tuple(float(value) / scale for value in match.groups()[1:])
+        # a region may have several boxes; its bounding box is kept
+        for entry in section.group(1).split(";"):
+            name = re.search(r"- (\S+)", entry)
+            boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if not name or not boxes:
+                continue
+            values = [[float(value) / scale for value in box] for box in boxes]
+            design["regions"][name.group(1)] = (min(box[0] for box in values), min(box[1] for box in values),
+                                                max(box[2] for box in values), max(box[3] for box in values))
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section:
         for entry in section.group(1).split(";"):

@@ -1,0 +1,122 @@
+# tcm_chip session setup for the stages after placement, with one or both corners
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+
+# views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF) $::env(IO_LEF) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# Repair sessions load both corners and every mode, one scene for each
+# pair, so that hold is mended where it is shortest and no mode is left out.
+# Report sessions load one corner and one mode, because a generated clock's
+# latency mixes the corners of a session.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+set corner_libs [dict create \
+    slow [concat $::env(SLOW_CELL_LIB) $::env(SLOW_IO_LIB) $::env(SLOW_MACRO_LIBS)] \
+    fast [concat $::env(FAST_CELL_LIB) $::env(FAST_IO_LIB) $::env(FAST_MACRO_LIBS)]]
+foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+}
+
+# Reads the constraints of each mode, into a mode of its own when there are
+# several scenes, and stops on a line that matches nothing, because the
+# timer only warns of it.
+proc read_modes {modes} {
+    set scenes [expr {[llength $modes] * [llength $::corners] > 1}]
+    foreach mode $modes {
+        set ::env(SIGNOFF_MODE) $mode
+        set ::SIGNOFF_MODE $mode
+        if {$scenes} {
+            tee -variable said [list read_sdc -mode $mode $::env(SDC)]
+        } else {
+            tee -variable said [list read_sdc $::env(SDC)]
+        }
+        puts $said
+        set misses [regexp -all -line -inline {^.*(not found|matches nothing|no .* match|does nothing).*$} $said]
+        if {[llength $misses]} {
+            error "constraints of mode $mode name objects that do not exist:\n[join $misses \n]"
+        }
+    }
+    if {$scenes && ![info exists ::scenes_defined]} {
+        foreach mode $modes {
+            foreach corner $::corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+            }
+        }
+        set ::scenes_defined 1
+    }
+}
+
+# Stops on a supply pin that is on no supply net of its kind, such as that
+# of a cell added since the last global_connect.
+proc check_supplies {} {
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} { incr faults }
+        }
+    }
+    if {$faults} { error "$faults supply pins on no supply net" }
+    puts "supplies: every supply pin is on its net"
+}
+
+# The router's antenna cure fills the gaps that it opens from the library's
+# filler list, decap cells included. Decap cells break rule M1.b, so each
+# becomes the plain filler of its width, which only drops metal.
+proc decap_to_fill {} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_decap_([0-9]+)$} $master -> width]} continue
+        set fill [[ord::get_db] findMaster sg13g2_fill_$width]
+        if {$fill eq "NULL"} { error "no filler as wide as $master" }
+        $inst swapMaster $fill
+        incr swapped
+    }
+    puts "fillers: $swapped decap cells made plain fillers"
+}
+
+# Counts the router checker's markers on the wires as they stand. The
+# count comes from the report file, or from the checker's own summary when
+# it writes none; without either the check has not run, and that stops.
+proc drc_count {report} {
+    file delete $report
+    tee -variable said [list detailed_route -check_only -output_drc $report]
+    if {[file exists $report]} {
+        set handle [open $report]
+        set count [regexp -all {violation type} [read $handle]]
+        close $handle
+        return $count
+    }
+    if {[regexp {([0-9]+) violations?} $said -> count]} { return $count }
+    if {[regexp -nocase {no violation|clean} $said]} { return 0 }
+    error "the routing check gave no count"
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# Returns the number that a report command prints last.
+proc measure {command} {
+    tee -variable said $command
+    lindex [regexp -all -inline -- {-?[0-9.]+(?:e-?[0-9]+)?} $said] end
+}
+
+# Prints a one-line figure that the stage summary collects.
+proc figure {name value} {
+    puts "figure $name $value"
+    set handle [open $::build/$::stage.figures a]
+    puts $handle "$name $value"
+    close $handle
+}

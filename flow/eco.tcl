@@ -1,0 +1,114 @@
+# tcm_chip ECO round on the routed database: the last setup and hold misses
+
+source [file join [file dirname [info script]] backend.tcl]
+set stage 9_eco
+file delete $build/$stage.figures
+read_db $build/8_droute.odb
+set ::clock_tree_built 1
+read_modes {func bist shift}
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
+set block [ord::get_db_block]
+
+# timing on the extracted wires
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+set setup [measure {report_worst_slack -max -digits 3}]
+set hold [measure {report_worst_slack -min -digits 3}]
+figure setup_wns_before $setup
+figure hold_wns_before $hold
+
+# Endpoints named here get a delay cell in front of them, for hold misses
+# that repair leaves (RSZ-0064). Each entry is a pin path.
+set hold_pins {}
+
+# Up to two rounds, each from the wires that the last one left. A round
+# costs about a minute, most of it in the router's first passes.
+set rounds 2
+set changed_total 0
+set rerouted_total 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {$setup >= 0 && $hold >= 0 && !($round == 1 && [llength $hold_pins])} break
+    puts [format "eco round %d: setup %.3f hold %.3f" $round $setup $hold]
+
+    # Cells as they stand, so that only new and changed ones move and only
+    # their nets are routed again.
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} { repair_timing -setup -setup_margin 0.0 -skip_cell_moves }
+    repair_timing -hold -hold_margin 0.03 -skip_cell_moves
+    if {$round == 1} {
+        foreach pin $hold_pins {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
+        }
+    }
+
+    # Unchanged cells are locked while the new and resized ones are legalized.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # Nets whose pins changed or moved lose their wires and are routed again.
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+        }
+    }
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill* [lindex [dict get $before $name] 0]] && ![string match sg13g2_decap* [lindex [dict get $before $name] 0]]} {
+            incr removed
+        }
+    }
+    foreach net [dict keys $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco round $round: [llength $changed] cells new or changed, $removed removed, [dict size $touched] nets routed again"
+    incr changed_total [llength $changed]
+    incr rerouted_total [dict size $touched]
+    global_route -end_incremental
+
+    filler_placement sg13g2_fill_*
+    global_connect
+    check_supplies
+    detailed_route -output_drc $build/$stage.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    decap_to_fill
+    global_connect
+
+    extract_parasitics -for_timing -ext_model_file $rules
+    set setup [measure {report_worst_slack -max -digits 3}]
+    set hold [measure {report_worst_slack -min -digits 3}]
+}
+if {$changed_total == 0} { puts "eco: setup and hold met on the routed database, nothing changed" }
+figure changed_cells $changed_total
+figure rerouted_nets $rerouted_total
+
+source [file join [file dirname [info script]] scan_enable.tcl]
+figure drc_violations [drc_count $build/$stage.drc.rpt]
+figure setup_wns $setup
+figure hold_wns $hold
+tee -variable said {check_antennas}
+if {![regexp {([0-9]+) net(s)? violat} $said -> antennas]} { error "the antenna check gave no count" }
+figure antenna_nets $antennas
+
+save_stage $stage
+write_def $build/final.def
+write_verilog $build/final.v
