@@ -80,10 +80,14 @@ foreach row [$block getRows] {
 # tile regions
 # Fences, so that each tile's logic stays between its own strips and the top
 # level keeps to the channel, the east block and the space by the keep-out.
+# The fences stop short of the core's west edge, where the ring's straps
+# leave too few horizontal tracks for the ACS band's wires (global routing
+# overflowed there by 8 tracks an edge).
 set tile_width [expr {2 * ($macro_width + $macro_halo) + $strip_gap}]
+set west_margin 20.0
 foreach tile {0 1} {
     set low [expr {$tile == 0 ? 0.0 : $core_h - $tile_height}]
-    set box [list $core_x [expr {$core_y + $low}] [expr {$core_x + $tile_width}] [expr {$core_y + $low + $tile_height}]]
+    set box [list [expr {$core_x + $west_margin}] [expr {$core_y + $low}] [expr {$core_x + $tile_width}] [expr {$core_y + $low + $tile_height}]]
     set region [odb::dbRegion_create $block u_tile$tile]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]

@@ -8,6 +8,7 @@ module tcm_tile
   input  logic        rst_n,
   input  logic        dp_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [1:0]  rate,
 
   output logic        load_ready,
@@ -38,6 +39,64 @@ module tcm_tile
 
   output logic        busy
 );
+
+  // Local datapath resets
+  // Each unit takes the datapath reset through a stage of its own, placed
+  // among its flops, so that no reset net spans the tile from one flop. All
+  // stages release in the same cycle.
+  logic ctrl_rst_n;
+
+  reset_sync u_ctrl_rst (
+    .clk       (clk),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ctrl_rst_n)
+  );
+
+  logic bmu_rst_n;
+
+  reset_sync u_bmu_rst (
+    .clk       (clk),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (bmu_rst_n)
+  );
+
+  logic acs_rst_n;
+
+  reset_sync u_acs_rst (
+    .clk       (clk),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (acs_rst_n)
+  );
+
+  logic traceback_rst_n;
+
+  reset_sync u_traceback_rst (
+    .clk       (clk),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (traceback_rst_n)
+  );
+
+  logic reslice_rst_n;
+
+  reset_sync u_reslice_rst (
+    .clk       (clk),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reslice_rst_n)
+  );
+
+  logic pack_rst_n;
+
+  reset_sync u_pack_rst (
+    .clk       (clk),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (pack_rst_n)
+  );
 
   // Rate copy
   // RATE takes writes only while CTRL.SOFT_RESET is set, and the datapath reset covers every
@@ -236,7 +295,7 @@ module tcm_tile
     .ACS_WIDTH(ACS_WIDTH)
   ) u_ctrl (
     .clk            (clk),
-    .rst_n          (dp_rst_n),
+    .rst_n          (ctrl_rst_n),
     .load_ready     (load_ready),
     .load_valid     (load_valid),
     .load_start     (load_start),
@@ -279,7 +338,7 @@ module tcm_tile
 
   tcm_bmu u_bmu (
     .clk           (clk),
-    .rst_n         (dp_rst_n),
+    .rst_n         (bmu_rst_n),
     .scan_en       (scan_en),
     .rate          (tile_rate),
     .symbol_load   (symbol_load),
@@ -297,7 +356,7 @@ module tcm_tile
     .ACS_WIDTH(ACS_WIDTH)
   ) u_acs (
     .clk             (clk),
-    .rst_n           (dp_rst_n),
+    .rst_n           (acs_rst_n),
     .scan_en         (scan_en),
     .issue           (issue),
     .group           (group),
@@ -325,7 +384,7 @@ module tcm_tile
 
   tcm_traceback u_traceback (
     .clk          (clk),
-    .rst_n        (dp_rst_n),
+    .rst_n        (traceback_rst_n),
     .start        (trace_start),
     .start_state  (start_state),
     .decision_word(decision_dout),
@@ -341,7 +400,7 @@ module tcm_tile
 
   tcm_reslice u_reslice (
     .clk           (clk),
-    .rst_n         (dp_rst_n),
+    .rst_n         (reslice_rst_n),
     .rate          (tile_rate),
     .step_valid    (step_valid),
     .step_last     (step_last),
@@ -360,7 +419,7 @@ module tcm_tile
   // Slot words
   tcm_pack u_pack (
     .clk       (clk),
-    .rst_n     (dp_rst_n),
+    .rst_n     (pack_rst_n),
     .rate      (tile_rate),
     .start     (trace_start),
     .slot      (slot),

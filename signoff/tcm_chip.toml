@@ -1,10 +1,38 @@
 include = "signoff/tcm_chip.limits.toml"
 design = "design.json"
 
+# the build folder of the layout under judgement: -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/tcm_chip.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/tcm_chip.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# one constraints file for every mode; SIGNOFF_MODE selects the mode
+[[mode]]
+name = "func"
+sdc = ["constraints/tcm_chip.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tcm_chip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcm_chip.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -36,6 +36,7 @@ module tile_tb #(
     .rst_n      (rst_n),
     .dp_rst_n   (dp_rst_n),
     .scan_en    (1'b0),
+    .test_mode  (1'b0),
     .rate       (rate),
     .load_ready (load_ready),
     .load_valid (load_valid),
