@@ -108,3 +108,56 @@ address  name            type  reset   function
 RATE and LENGTH can be written only while CTRL.SOFT_RESET is 1. A write at
 another time is ignored. irq is high while IRQ_STATUS and IRQ_ENABLE have a
 bit in common.
+
+Register details
+~~~~~~~~~~~~~~~~
+
+Addresses 0x0F to 0x7F read 0 and ignore writes. Writing CTRL.BIST_START
+also sets CTRL.SOFT_RESET, and CTRL reads 0x01 after such a write. BIST_DONE
+reads 0 while BIST runs. STATUS.BUSY is 1 while BIST runs, or while the
+datapath is out of reset and STREAM_DONE is 0. STREAM_DONE is 1 once the
+stream's last byte has left on the output link, stays 0 for an endless
+stream, and clears with the soft reset, as OVERFLOW does. Symbols sent while
+the datapath is in reset do not set OVERFLOW. IRQ_STATUS bits are set on the
+rising edge of STREAM_DONE and BIST_DONE. BLOCKS counts the blocks that sent
+bytes since the soft reset was cleared; reading BLOCKS0 holds the high byte
+that the next read of BLOCKS1 returns.
+
+scan_en and test_mode must be 0 in use. With scan_en high the clock gates
+open and the chip no longer decodes.
+
+Where requests meet
+-------------------
+
+==============================================  ===============================================
+case                                            outcome
+==============================================  ===============================================
+SPI write of 1 to an IRQ_STATUS bit in the      the bit stays set; the event is not lost
+core cycle in which the core sets it
+BLOCKS0 read in the cycle of an increment       BLOCKS0 and the held BLOCKS1 are a consistent
+                                                pair, the count before the increment
+soft reset and a block finishing in one cycle   BLOCKS is cleared
+BIST_START written while BIST runs              ignored
+RATE or LENGTH written outside soft reset       ignored
+both tiles finishing a block                    no conflict: tile 0 writes the reorder buffer in
+                                                even core cycles and tile 1 in odd ones; blocks
+                                                count as finished in block order, and a block
+                                                finished early waits for the older one
+a step in the overlap of two blocks             written into both tiles' symbol buffers in the
+                                                same cycle, at each block's own address
+BIST started during a stream                    the datapath is reset at once; symbols in the
+                                                FIFO, blocks in decoding and unsent bytes are
+                                                lost; link_in_ready and link_out_valid go low
+                                                and stay low until CTRL.SOFT_RESET is cleared
+soft reset during an SPI frame                  the frame completes normally
+soft reset during a FIFO or reorder transfer    both sides are emptied; neither port moves until
+                                                both sides have left reset, and the stream
+                                                starts over
+L-th symbol accepted while link_in_ready is     link_in_ready stays low until the next soft
+low (the source still in its 8-cycle stop)      reset, whatever the FIFO level; further symbols
+                                                are dropped and do not set OVERFLOW
+L-th symbol arriving while the FIFO is full     lost and flagged in OVERFLOW; the next symbol
+                                                completes the count
+rst_n released during an SPI frame              the frame is ignored; a frame whose spi_cs_n
+                                                falls as rst_n rises or later is served
+==============================================  ===============================================
