@@ -17,6 +17,7 @@ module tcm_acs
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic                        issue,
   input  logic [2:0]                  group,
@@ -257,6 +258,18 @@ module tcm_acs
   end
 
   for (genvar r = 0; r < 8; r++) begin : g_row
+    // A reset stage for each row of the array keeps each reset net to its
+    // row's 80 flops. A block's first step writes every metric long after
+    // the release, so the stages' extra two cycles change nothing.
+    logic row_rst_n;
+
+    reset_sync u_row_rst (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (row_rst_n)
+    );
+
     for (genvar c = 0; c < 8; c++) begin : g_column
       logic cell_clock;
 
@@ -269,8 +282,8 @@ module tcm_acs
 
       metric_t value;
 
-      always_ff @(posedge cell_clock or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge cell_clock or negedge row_rst_n) begin
+        if (!row_rst_n) begin
           value <= '0;
         end else begin
           value <= phase_b2 ? result[lane_of_state(c, 3'(r))] : result[lane_of_state(r, 3'(c))];

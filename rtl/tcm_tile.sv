@@ -358,6 +358,7 @@ module tcm_tile
     .clk             (clk),
     .rst_n           (acs_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .issue           (issue),
     .group           (group),
     .half            (half),
