@@ -60,3 +60,23 @@ each run is in the .rst file named in the last column.
      - not routed
      - 660,066 um2 (44.9%)
      - 2026-12-24_placement_timing.rst
+   * - 2026-12-24 01:46
+     - 844ff0f
+     - ECO on a trial route past the routing gate
+     - -0.113
+     - -0.83
+     - +0.073 (fast)
+     - 2 edges at global route
+     - 0
+     - not measured
+     - 2026-12-24_trial_route.rst
+   * - 2026-12-24 02:40
+     - 51b882f
+     - placement, repaired and legal
+     - +0.535
+     - 0.0
+     - -0.658
+     - not routed
+     - not routed
+     - not measured
+     - 2026-12-24_trial_route.rst

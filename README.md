@@ -14,20 +14,29 @@ reads status, and a March C- BIST covers all 13 SRAMs. The core runs at
 ## Targets and results
 
 Figures come from the run and commit named in each row; runs/ holds the
-records.
+records. The chip is one flat level, so the sign-off timing is the flat
+timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 7.2727 ns at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | see below | |
-| throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with width | | |
-| instances | about 30,000 | | |
-| utilization | 52% of the core less SRAMs, halos and keep-out | | |
-| core insertion delay, skew | 3.5 ns, 0.6 ns | not built yet | |
+| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, in func, bist and shift | placement: +0.535 ns func and bist, +2.55 ns shift; a trial route ended 0.113 ns short after its ECO | placement 24-Dec 02:40 at 51b882f; the trial route is recorded in runs/ |
+| hold | 50 ps at the fast corner | clock-tree stage: met in func, bist and shift at both corners in the trial | trial, not signed off |
+| throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | signoff bench, every commit since 5d56c84 |
+| instances | about 30,000 | 31,825 cells at synthesis with pads and macros (ACS_WIDTH 4) | runs/2026-12-23_first_synthesis.rst |
+| utilization | 52% of the core less SRAMs, halos and keep-out | 44.9% at placement on a 1,650 um core (outline not yet fixed) | runs/2026-12-24_placement_timing.rst |
+| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.00 to 2.56 ns, skew 0.563 ns at the slow corner (trial route) | trial, not signed off |
+| link port registers | within 300 ps of their mean | 240 ps slow, 101 ps fast (trial route) | trial, not signed off |
 | static IR drop | 2% per rail at 1.25 x virus power, 1.5% at clock buffers | not run yet | |
+| bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs pass; 99.7% lines, 99.4% branches | signoff function checks |
+| mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (80%), 18 of 20 | listed in signoff/pending |
 
 ## State
 
-Not signed off. What is open stands in signoff/pending with its figure.
+Not signed off. The RTL, bench, model, constraints and the flow through
+placement are complete at full size, and CI runs them. The stages after
+placement (stitch, clock trees, routing, ECO, GDS, hand-off views and the
+project's own checks) exist, but no whole sign-off run has been made yet.
+What is open stands in signoff/pending with its figure.
 
 ## Building and testing
 
