@@ -186,5 +186,6 @@ function:
 clean:
 	rm -rf $(BUILD)
 
-# stages after global placement
+# stages after global placement, then GDS, hand-off views and the project's own checks
 include flow/backend.mk
+include flow/finish.mk

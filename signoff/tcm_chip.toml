@@ -38,6 +38,17 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_port_check.sv"]
 
+# the pad ring's corner cells and bond pads, which the RTL does not hold
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+model = ["scripts/xcheck/physical_cells.v"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/models/sram_port_check.sv"]
