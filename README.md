@@ -28,7 +28,7 @@ timing.
 | link port registers | within 300 ps of their mean | 240 ps slow, 101 ps fast (trial route) | trial, not signed off |
 | static IR drop | 2% per rail at 1.25 x virus power, 1.5% at clock buffers | not run yet | |
 | bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs pass; 99.7% lines, 99.4% branches | signoff function checks |
-| mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (80%), 18 of 20 | listed in signoff/pending |
+| mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83%), 18 of 20 | CI run of commit 51b882f; listed in signoff/pending |
 
 ## State
 
