@@ -60,10 +60,12 @@ def remove_ports(text, ports):
 
 
 def break_gate(text, from_cell, to_cell):
-    instance = re.compile(r"^(\s*)" + re.escape(from_cell) + r"(\s+(\\u_core\.\S+)\s*\()", re.M)
+    # The first such gate of the register file: its logic feeds registers that
+    # the SPI port reads, so a changed function cannot hide in a masked cone.
+    instance = re.compile(r"^(\s*)" + re.escape(from_cell) + r"(\s+(\\u_core\.u_regs\.\S+)\s*\()", re.M)
     match = instance.search(text)
     if not match:
-        fail(f"no core instance of {from_cell} to break")
+        fail(f"no register-file instance of {from_cell} to break")
     print(f"equiv: {match.group(3)} turned from {from_cell} into {to_cell}")
     return text[:match.start()] + match.group(1) + to_cell + match.group(2) + text[match.end():]
 
