@@ -11,6 +11,10 @@ reads status, and a March C- BIST covers all 13 SRAMs. The core runs at
 
 ![placed chip](runs/layout_placed.png)
 
+The placed chip at commit 844ff0f: tile 0 in the south, tile 1 mirrored in
+the north, the centre channel with the reorder SRAM at its east end, and the
+keep-out in the north-east corner.
+
 ## Targets and results
 
 Figures come from the run and commit named in each row; runs/ holds the
@@ -35,8 +39,11 @@ timing.
 Not signed off. The RTL, bench, model, constraints and the flow through
 placement are complete at full size, and CI runs them. The stages after
 placement (stitch, clock trees, routing, ECO, GDS, hand-off views and the
-project's own checks) exist, but no whole sign-off run has been made yet.
-What is open stands in signoff/pending with its figure.
+project's own checks) exist, but no whole sign-off run has been made yet:
+`make signoff` stops at the gate before detailed routing, because global
+route still reads setup about 1.9 ns short at the slow corner on the tiles'
+reset recovery paths. What is open stands in signoff/pending with its
+figure.
 
 ## Building and testing
 
