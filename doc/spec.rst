@@ -723,17 +723,17 @@ Regions
       north: test pads, core supply pairs in the west half only
      +------------------------------------------+---------+--------+
      | tile 1  dec0 | dec1      pins south      | top     | keep-  |
-     |         ACS array, traceback, control    | logic   | out    |
+     |         ACS array, metrics, traceback    | logic   | out    |
      |         dec2 | dec3      pins north      |         +--------+
-     |         subset metrics, reslicer, packer |                  |
+     |         control, reslicer, packer        |                  |
      |         sym0 | sym1      pins north      |                  |
      +------------------------------------------+------------------+
      | centre channel: input FIFO, splitter    reorder SRAM, link tx | east pads
      +------------------------------------------+------------------+
      | tile 0  sym0 | sym1      pins south      | SPI, registers,  |
-     |         subset metrics, reslicer, packer | BIST, reset and  |
+     |         control, reslicer, packer        | BIST, reset and  |
      |         dec2 | dec3      pins south      | clock control    |
-     |         ACS array, traceback, control    |                  |
+     |         ACS array, metrics, traceback    |                  |
      |         dec0 | dec1      pins north      |                  |
      +------------------------------------------+------------------+
       south: core_clk, rst_n, SPI, irq, core supply pairs
@@ -744,13 +744,13 @@ south-west, 1,650 um core)
 ============================================  ==================================
 keep-out, x 1,300 to 1,650, y 1,300 to 1,650  blockage on every layer, only the
                                               core ring passes
-tile 0, x 0 to 1,260, y 0 to 715              three SRAM strips of two macros,
+tile 0, x 0 to 1,293, y 0 to 715              three SRAM strips of two macros,
                                               the ACS band and the symbol band
 centre channel, y 715 to 935                  input FIFO and splitter at the
                                               west end, reorder SRAM and link
                                               transmitter at the east end
-tile 1, x 0 to 1,260, y 935 to 1,650          tile 0 mirrored about the channel
-east block, x 1,270 to 1,650, y 0 to 715      SPI slave, register file, BIST
+tile 1, x 0 to 1,293, y 935 to 1,650          tile 0 mirrored about the channel
+east block, x 1,293 to 1,650, y 0 to 715      SPI slave, register file, BIST
                                               controller, reset and clock
                                               control
 north-east, below and beside the keep-out     overflow for top-level logic
@@ -758,18 +758,31 @@ north-east, below and beside the keep-out     overflow for top-level logic
 
 A tile stacks, from its outer edge toward the channel, decision banks 0 and 1
 with pins facing inward, the ACS band, decision banks 2 and 3 with pins facing
-the ACS band, the symbol band with the subset metrics, the reslicer and the
-packer, and the symbol buffers with pins facing the symbol band. The symbol
-band is about 110 um. A tile is (1,650 - 220) / 2 = 715 um high, so the ACS
-band gets what the three strips, the symbol band and the 10 um halo at the
-channel leave, 715 - 3 x 118.78 - 110 - 10 = 239 um between macro edges
-(254 um at a 1,680 um core). The ACS arrays sit there between the decision
-banks that they write, and the traceback and the tile control with them.
+the ACS band, the symbol band, and the symbol buffers with pins facing the
+symbol band. A tile is (1,650 - 220) / 2 = 715 um high. The symbol band is
+95 um, so the ACS band gets what the three strips, the symbol band and the
+10 um halo at the channel leave, 715 - 3 x 118.78 - 95 - 10 = 253.7 um between
+macro edges (250.8 um once the strips sit on the row grid).
 
-A strip is 2 x 596.48 + 40 + 20 = 1,253 um wide. The two macros of a strip
-leave a 40 um vertical channel between them, through which the splitter's
-writes and the metrics reach across the strip, since signals do not pass over
-the macros.
+Each band has a placement fence of its own. The ACS band holds the ACS array,
+the subset metrics that feed it, the decision-bank wrappers, whose macros face
+it, and the traceback, which reads all four banks. The symbol band holds the
+tile control, the reslicer, the packer, the symbol-buffer wrappers and the
+tile's own registers. That puts about three quarters of a tile's cells in the
+ACS band, which is why the symbol band is narrower than the 110 um first
+drawn.
+With one fence over the whole tile, the placer spread ACS cells and their
+clock-gate enables over the inner decision strip, and global routing then took
+those nets round the strip (setup -1.4 ns at an ACS clock gate, in the run
+recorded in runs/2026-12-24_band_fences.rst).
+
+A strip is 30 + 2 x 596.48 + 60 + 10 = 1,293 um wide. The two macros of a
+strip leave a 60 um vertical channel between them, and a 20 um passage runs
+between the west macro's halo and the core edge. Every net between the two
+bands of a tile goes through one of these or round the strip's east end,
+since signals do not pass over the macros. With a 40 um channel and no
+passage, global routing left 82 gcell edges over capacity there (same run
+record).
 
 The centre channel is 220 um high. The reorder SRAM with its halos takes
 157 um of it, and its pins face a 60 um cell band that holds its registers,
@@ -789,8 +802,8 @@ symbuf0, 1         R0            MX
 reorder u_ram      R0 (channel)
 =================  ============  ============
 
-Placement regions keep each tile's logic inside its tile, and the top-level
-logic in the channel, the east block and the space by the keep-out.
+Placement regions keep each tile's logic inside its two bands, and the
+top-level logic in the channel, the east block and the space by the keep-out.
 
 Power grid
 ----------

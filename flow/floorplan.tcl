@@ -78,30 +78,52 @@ foreach row [$block getRows] {
 }
 
 # tile regions
-# Fences, so that each tile's logic stays between its own strips and the top
-# level keeps to the channel, the east block and the space by the keep-out.
-# The fences stop short of the core's west edge, where the ring's straps
-# leave too few horizontal tracks for the ACS band's wires (global routing
-# overflowed there by 8 tracks an edge).
-set tile_width [expr {2 * ($macro_width + $macro_halo) + $strip_gap}]
+# Two fences a tile, one for each band between its SRAM strips, so that each
+# unit stays on the side of the strip where its macros' pins and its
+# partners are. A single fence over the whole tile let the placer spill ACS
+# cells and their clock-gate enables over the inner decision strip into the
+# symbol band, and global routing then took those nets round the strip
+# (setup -1.4 ns at a clock gate and -1.9 ns of reset recovery). The ACS
+# band takes the ACS array, the subset metrics that feed it, the
+# decision-bank wrappers, whose macros face it, and the traceback, which
+# reads all four banks' words; the symbol band takes the symbol-buffer
+# wrappers, the tile control, the reslicer, the packer and the tile's own
+# registers. The strips' gaps stay outside both,
+# for routing and repair buffers. The fences stop short of the core's west
+# edge, where the ring's straps leave too few horizontal tracks for the ACS
+# band's wires (global routing overflowed there by 8 tracks an edge).
+set acs_units {u_acs u_acs_rst u_bmu u_bmu_rst u_decbank0 u_decbank1 u_decbank2 u_decbank3 u_traceback u_traceback_rst}
+set tile_width [expr {$strip_west + 2 * $macro_width + $strip_gap + $macro_halo}]
 set west_margin 20.0
+set band_boxes [dict create \
+    acs [list [expr {$outer_y + $macro_height}] $upper_y] \
+    symbol [list [expr {$upper_y + $macro_height}] $symbol_y]]
 foreach tile {0 1} {
-    set low [expr {$tile == 0 ? 0.0 : $core_h - $tile_height}]
-    set box [list [expr {$core_x + $west_margin}] [expr {$core_y + $low}] [expr {$core_x + $tile_width}] [expr {$core_y + $low + $tile_height}]]
-    set region [odb::dbRegion_create $block u_tile$tile]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    set group [odb::dbGroup_create $region u_tile$tile]
-    set members 0
+    set groups [dict create]
+    foreach band {acs symbol} {
+        lassign [dict get $band_boxes $band] low high
+        if {$tile == 1} {
+            lassign [list [expr {$core_h - $high}] [expr {$core_h - $low}]] low high
+        }
+        set box [list [expr {$core_x + $west_margin}] [expr {$core_y + $low}] [expr {$core_x + $tile_width}] [expr {$core_y + $high}]]
+        set region [odb::dbRegion_create $block u_tile${tile}_$band]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+        dict set groups $band [odb::dbGroup_create $region u_tile${tile}_$band]
+        dict set boxes $band $box
+    }
+    set members [dict create acs 0 symbol 0]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        if {[regexp "^u_core\[./\]u_tile$tile\[./\]" [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
+        if {![regexp "^u_core\[./\]u_tile$tile\[./\](\[^./\]+)" [$inst getName] -> unit]} continue
+        set band [expr {$unit in $acs_units ? "acs" : "symbol"}]
+        [dict get $groups $band] addInst $inst
+        dict incr members $band
     }
-    puts "region u_tile$tile: $members cells in $box"
-    if {$members == 0} { error "region u_tile$tile has no cells" }
+    foreach band {acs symbol} {
+        puts "region u_tile${tile}_$band: [dict get $members $band] cells in [dict get $boxes $band]"
+        if {[dict get $members $band] == 0} { error "region u_tile${tile}_$band has no cells" }
+    }
 }
 
 check_macros

@@ -37,8 +37,8 @@ proc put_macro {inst x y orient} {
 # symbol band, and the symbol buffers with pins facing the symbol band. R0
 # puts the pins on the south edge, MX on the north edge.
 set tile_height [expr {($core_h - $channel_height) / 2}]
-set west_x $macro_halo
-set east_x [expr {$macro_halo + $macro_width + $strip_gap}]
+set west_x $strip_west
+set east_x [expr {$strip_west + $macro_width + $strip_gap}]
 set symbol_y [expr {$tile_height - $macro_halo - $macro_height}]
 set upper_y [expr {$symbol_y - $symbol_band - $macro_height}]
 set outer_y 0.0

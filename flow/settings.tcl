@@ -18,9 +18,10 @@ set site CoreSite
 
 # floorplan bands, core coordinates in um
 set channel_height 220.0
-set strip_gap 40.0
+set strip_gap 60.0
+set strip_west 30.0
 set macro_halo 10.0
-set symbol_band 110.0
+set symbol_band 95.0
 set reorder_band 60.0
 set keepout_side 350.0
 

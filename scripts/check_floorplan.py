@@ -257,12 +257,17 @@ def main():
         faults.append(f"{len(macros)} macros, 13 planned")
     result.check("macros", not faults, f"{len(macros)} macros R0 or MX with pins to their bands {faults[:4]}")
 
-    # tile regions
+    # tile regions: each tile has a fence over each of its bands, and every
+    # cell of the tile lies in one of them
+    def tile_regions(tile):
+        return {name: box for name, box in design["regions"].items()
+                if re.fullmatch(rf"u_tile{tile}(_\w+)?", name)}
+
     faults = []
     for tile in ("0", "1"):
-        region = design["regions"].get(f"u_tile{tile}")
-        if region is None:
-            faults.append(f"no region u_tile{tile}")
+        regions = tile_regions(tile)
+        if not regions:
+            faults.append(f"no region of u_tile{tile}")
             continue
         prefix = re.compile(rf"^u_core[./]u_tile{tile}[./]")
         # A tie cell that holds a macro's mask pin high sits at that pin, which
@@ -270,21 +275,22 @@ def main():
         outside = [name for name, component in components.items()
                    if prefix.match(name) and component[1] is not None and component[0] not in (SINGLE, DUAL)
                    and not component[0].startswith(("sg13g2_tiehi", "sg13g2_tielo"))
-                   and not (region[0] <= component[1] <= region[2] and region[1] <= component[2] <= region[3])]
+                   and not any(region[0] <= component[1] <= region[2] and region[1] <= component[2] <= region[3]
+                               for region in regions.values())]
         if outside:
-            faults.append(f"{len(outside)} cells of u_tile{tile} outside its region, such as {outside[0]}")
-    result.check("tile regions", not faults, "logic of each tile inside its fence " + "; ".join(faults))
+            faults.append(f"{len(outside)} cells of u_tile{tile} outside its regions, such as {outside[0]}")
+    result.check("tile regions", not faults, "logic of each tile inside its fences " + "; ".join(faults))
     for tile in ("0", "1"):
-        region = design["regions"].get(f"u_tile{tile}")
-        if region is None:
-            continue
         prefix = re.compile(rf"^u_core[./]u_tile{tile}[./]")
-        inside = sum(sizes[component[0]][0] * sizes[component[0]][1] for name, component in components.items()
-                     if prefix.match(name) and component[0] not in (SINGLE, DUAL) and not NOT_COUNTED.match(component[0]))
-        taken = sum(area_inside((x - halo, y - halo, x + sizes[master][0] + halo, y + sizes[master][1] + halo), region)
-                    for master, x, y, _ in components.values() if master in (SINGLE, DUAL))
-        room = (region[2] - region[0]) * (region[3] - region[1]) - taken
-        print(f"INFO u_tile{tile} density: {100.0 * inside / room:.1f}% ({inside:.0f} um2 of cells in {room:.0f} um2 beside its macros)")
+        for name, region in sorted(tile_regions(tile).items()):
+            inside = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in components.values()
+                         if component[1] is not None and component[0] not in (SINGLE, DUAL)
+                         and not NOT_COUNTED.match(component[0])
+                         and region[0] <= component[1] < region[2] and region[1] <= component[2] < region[3])
+            taken = sum(area_inside((x - halo, y - halo, x + sizes[master][0] + halo, y + sizes[master][1] + halo), region)
+                        for master, x, y, _ in components.values() if master in (SINGLE, DUAL))
+            room = (region[2] - region[0]) * (region[3] - region[1]) - taken
+            print(f"INFO {name} density: {100.0 * inside / room:.1f}% ({inside:.0f} um2 of cells in {room:.0f} um2 beside its macros)")
 
     # scan chains, followed through buffers and lockup latches
     nets = design["nets"]
