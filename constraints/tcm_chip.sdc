@@ -35,6 +35,26 @@ if {!$test} {
     set_clock_uncertainty -hold 0.05 [get_clocks {link_clk link_out_clk}]
 }
 
+# port B clock in func
+# Port B runs on link_clk through the AND gate of the glitch-free mux. The
+# timer traces the late latency of a clock behind a gate through the
+# register that drives the gate's enable (9.2 ns insertion at the slow
+# corner, against 2 ns on the link tree), so the gate's output carries a
+# combinational copy of link_clk, whose latency then follows the gate's
+# clock input alone. Its source is link_clk's own port, so that its edges
+# are link_clk's and the tree up to the gate counts as latency (with the
+# gate's input as source, the timer moved the edges by that latency and
+# left a 0.9 ns setup window from link_clk). The enable changes on the
+# falling edge of link_clk, and its timing to the gate stays checked as
+# clock gating.
+if {!$test && $mode eq "func"} {
+    create_generated_clock -name link_portb_clk -combinational \
+        -source [get_ports link_in_clk] -master_clock link_clk \
+        [get_pins u_core.u_reorder.u_portb_mux.u_clk0_gate/X]
+    set_clock_uncertainty -setup 0.3 [get_clocks link_portb_clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks link_portb_clk]
+}
+
 # spi_clk
 if {!$test} {
     create_clock -name spi_clk -period 50.0 [get_ports spi_sck]
@@ -85,6 +105,7 @@ if {!$test} {
     set_case_analysis $bist [get_pins -hierarchical */B_BIST_EN]
     set_case_analysis $bist [get_pins u_core.u_reorder.u_portb_mux.u_output/S]
 }
+
 
 if {!$test} {
     # input link, against link_in_clk at its pin
@@ -149,8 +170,13 @@ set_false_path -hold -from [get_ports rst_n]
 # toggle handshake or a reset synchronizer. Each is bounded by the shorter
 # period so that the bits of a Gray word or a held word arrive within one
 # capture cycle, and hold between unrelated clocks has no meaning.
+# The port B clock of func is link_clk behind a gate and crosses as it does.
 if {!$test} {
-    foreach {from to} {core_clk link_clk link_clk core_clk core_clk spi_clk spi_clk core_clk} {
+    set crossings {core_clk link_clk link_clk core_clk core_clk spi_clk spi_clk core_clk}
+    if {$mode eq "func"} {
+        lappend crossings core_clk link_portb_clk link_portb_clk core_clk
+    }
+    foreach {from to} $crossings {
         set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
