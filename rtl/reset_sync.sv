@@ -17,6 +17,13 @@ module reset_sync (
   );
 
   // Test bypass
-  assign rst_n_out = test_mode ? rst_n : released;
+  // A library cell, so that synthesis cannot merge it with the bypass of the
+  // stage upstream, and holding test_mode low cuts rst_n off in function.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -32,6 +32,15 @@ module sg13g2_mux2_2 (
   assign X = S ? A1 : A0;
 endmodule
 
+module sg13g2_mux2_1 (
+  output logic X,
+  input  logic A0,
+  input  logic A1,
+  input  logic S
+);
+  assign X = S ? A1 : A0;
+endmodule
+
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,
