@@ -28,6 +28,7 @@ foreach corner $corners {
 # several scenes, and stops on a line that matches nothing, because the
 # timer only warns of it.
 proc read_modes {modes} {
+    set ::modes_read $modes
     set scenes [expr {[llength $modes] * [llength $::corners] > 1}]
     foreach mode $modes {
         set ::env(SIGNOFF_MODE) $mode
@@ -119,4 +120,25 @@ proc figure {name value} {
     set handle [open $::build/$::stage.figures a]
     puts $handle "$name $value"
     close $handle
+}
+
+# Extracts the routed wires for every loaded corner. The rules hold the
+# nominal model only, and sign-off times the slow corner with 12% more
+# capacitance and the fast one with 12% less (0.24 ns of setup on the first
+# routed result), so each corner reads the extraction scaled to match.
+set flow_dir [file dirname [info script]]
+proc extract_corners {} {
+    set nominal $::build/$::stage.nominal.spef
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $nominal
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        if {$corner ni $::corners} continue
+        set scaled $::build/$::stage.$corner.spef
+        exec python3 [file join $::flow_dir scale_spef.py] $nominal $scaled --factor $factor
+        if {[info exists ::scenes_defined]} {
+            foreach mode $::modes_read { read_spef -corner ${mode}_$corner $scaled }
+        } else {
+            read_spef $scaled
+        }
+    }
 }

@@ -11,8 +11,7 @@ set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
 set block [ord::get_db_block]
 
 # timing on the extracted wires
-set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_corners
 set setup [measure {report_worst_slack -max -digits 3}]
 set hold [measure {report_worst_slack -min -digits 3}]
 figure setup_wns_before $setup
@@ -93,7 +92,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     decap_to_fill
     global_connect
 
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_corners
     set setup [measure {report_worst_slack -max -digits 3}]
     set hold [measure {report_worst_slack -min -digits 3}]
 }

@@ -58,19 +58,23 @@ global_route -end_incremental
 # longer here and many break the capacitance limit. Each round mends those
 # and then setup and hold, and routes the changed nets again, because new
 # buffers first count at their straight length.
-set rounds 2
-for {set round 1} {$round <= $rounds} {incr round} {
+proc repair_round {label} {
     estimate_parasitics -global_routing
     set setup [measure {report_worst_slack -max -digits 3}]
     set hold [measure {report_worst_slack -min -digits 3}]
-    puts [format "global routes, round %d: setup %.3f hold %.3f" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0} break
+    puts [format "global routes, %s: setup %.3f hold %.3f" $label $setup $hold]
+    if {$setup >= 0 && $hold >= 0} { return 1 }
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.05
     detailed_placement
-    global_route -end_incremental
+    tee -variable ::route_said {global_route -end_incremental -verbose}
+    return 0
+}
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {[repair_round "round $round"]} break
 }
 estimate_parasitics -global_routing
 
@@ -80,9 +84,14 @@ global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
 check_placement
-tee -variable said {global_route -end_incremental -verbose}
-puts $said
-lassign [route_overflow $said] edges tracks
+tee -variable ::route_said {global_route -end_incremental -verbose}
+
+# The antenna round routes its nets again, and with them some of the long
+# nets between bands (a symbol-buffer output came back at 0.4 pF, setup
+# -0.87 ns), so timing gets one more round on the final routes.
+repair_round "after antennas"
+puts $::route_said
+lassign [route_overflow $::route_said] edges tracks
 figure overflow_edges $edges
 figure adjusted_overflow_tracks $tracks
 

@@ -12,7 +12,7 @@ source $platform/setRC.tcl
 # parasitics as far as the stage has wires
 set routed [expr {[lsearch {8_droute 9_eco} $stage] >= 0}]
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_corners
     set wires extracted
 } elseif {$stage eq "7_groute"} {
     estimate_parasitics -global_routing

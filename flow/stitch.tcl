@@ -151,15 +151,20 @@ foreach inst $placing {
     dict set starts $best $inst
 }
 
-# Chain ends
-# A synchronizer's first stage must not drive the long route to a scan_out
-# pad, so it moves one place up when it would end a chain.
+# Segment ends
+# A synchronizer's first stage must feed nothing but its second stage in
+# function, and in shift it must not drive the long route to a scan_out pad
+# or a lockup latch, so it moves one place up when it would end a segment.
 for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [lindex $segments($chain) end] tree members
-    set end [lindex $members end]
-    if {[string match *u_stage1 [$end getName]]} {
+    for {set index 0} {$index < [llength $segments($chain)]} {incr index} {
+        lassign [lindex $segments($chain) $index] tree members
+        set end [lindex $members end]
+        if {![string match *u_stage1 [$end getName]]} continue
+        if {[llength $members] < 2 || [string match *u_stage1 [[lindex $members end-1] getName]]} {
+            error "chain $chain: no place for [$end getName] inside its segment"
+        }
         set members [lreplace $members end-1 end $end [lindex $members end-1]]
-        lset segments($chain) end [list $tree $members]
+        lset segments($chain) $index [list $tree $members]
     }
 }
 
