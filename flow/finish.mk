@@ -3,7 +3,7 @@
 
 include tools/xcheck.mk
 
-.PHONY: gds handoff check-clocks check-clocks-test check-clock-ir check-clock-ir-test \
+.PHONY: gds handoff check-clocks check-clocks-test check-clock-ir check-clock-ir-test check-scan check-scan-test \
     xcheck xcheck-test check-utilization check-utilization-test finish-checks finish-tests signoff
 
 # the back end's last stage
@@ -157,6 +157,28 @@ xcheck-test: $(FINAL_NETLIST) scripts/xcheck/xcheck_tb.sv
 	grep -q 'xcheck: FAIL' $(BUILD)/bad/xcheck/run.log
 	@echo "xcheck-test: the check fails on a netlist without its reset"
 
+# scan shift through every chain of the final netlist, with rst_n high and low
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
+
+$(SCAN_CHAINS): $(BUILD)/5_stitch.odb
+	test -s $@
+
+check-scan: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_shift/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --build $(BUILD)/scan_shift \
+	    --threads $(THREADS) | tee $(CHECKS)/scan_shift.txt
+	python3 scripts/scan_shift/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --build $(BUILD)/scan_shift_reset \
+	    --threads $(THREADS) --rst-n 0 --seed 2 | tee -a $(CHECKS)/scan_shift.txt
+
+# the simulation must fail on a netlist whose first chain is cut in the middle
+check-scan-test: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	rm -rf $(BUILD)/bad/scan && mkdir -p $(BUILD)/bad/scan
+	python3 scripts/scan_shift/break_chain.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(BUILD)/bad/scan/tcm_chip.v
+	! python3 scripts/scan_shift/scan_shift.py $(BUILD)/bad/scan/tcm_chip.v $(SCAN_CHAINS) --build $(BUILD)/bad/scan/run \
+	    --threads $(THREADS) > $(BUILD)/bad/scan/run.log 2>&1
+	grep -q 'FAIL' $(BUILD)/bad/scan/run.log
+	@echo "check-scan-test: the simulation fails on a cut chain"
+
 # utilization and the floorplan targets on the final layout
 FLOORPLAN_ARGS = --settings flow/settings.tcl --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS)
 
@@ -174,9 +196,9 @@ check-utilization-test: $(FINAL_DEF)
 	    --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS) > $(BUILD)/bad/utilization/run.log 2>&1
 	grep '^FAIL utilization' $(BUILD)/bad/utilization/run.log
 
-finish-checks: check-clocks check-clock-ir xcheck check-utilization
+finish-checks: check-clocks check-clock-ir xcheck check-utilization check-scan
 
-finish-tests: check-clocks-test check-clock-ir-test xcheck-test check-utilization-test
+finish-tests: check-clocks-test check-clock-ir-test xcheck-test check-utilization-test check-scan-test
 
 # Everything from the RTL to the GDS, sign-off and the project's own
 # checks. The IR check reads sign-off's ir files, so it runs after it.
