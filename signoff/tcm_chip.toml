@@ -1,4 +1,4 @@
-include = "signoff/tcm_chip.limits.toml"
+include = ["signoff/tcm_chip.limits.toml", "signoff/tcm_chip.crossings.toml"]
 design = "design.json"
 
 # the build folder of the layout under judgement: -D build=...
@@ -47,6 +47,7 @@ lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "flow/views/bondpad_70x70.lib", typical = "flow/views/bondpad_70x70.lib", fast = "flow/views/bondpad_70x70.lib" }
 model = ["scripts/xcheck/physical_cells.v"]
 
 [[macro]]
@@ -68,3 +69,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the port B clock of func: link_clk behind the AND gate of the glitch-free mux
+[[timing.clock]]
+name = "link_portb_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+# output pads at the board's load
+[[timing.macro_pin]]
+name = ["u_pad_link_out_clk/pad", "u_pad_link_out_valid/pad", "u_pad_link_out_data_*/pad", "u_pad_link_in_ready/pad",
+        "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the board's 5 pF at every output, which the port budgets assume, lies above the output pads' Liberty limits (0.66 to 4.2 pF and 1.2 ns) and inside their delay tables, and the slew that it gives is in the timing of each output"

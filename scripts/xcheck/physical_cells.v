@@ -1,5 +1,5 @@
 // Cells of the layout that have no simulation model in the kit
 
 module bondpad_70x70 (pad);
-  inout pad;
+  input pad;
 endmodule
