@@ -93,15 +93,8 @@ reason = "The port B read registers run on link_clk but take the wrapper's core-
 scheme = "other"
 modes = ["bist"]
 from = ["u_core.u_link_tx.rd_men", "u_core.u_link_tx.rd_addr", "u_core.u_reorder.u_ram.b_dout"]
-to = ["u_core.u_reorder.u_ram.u_macro", "u_core.u_reorder.u_ram.u_b_macro_gate.*", "u_core.u_link_tx.word"]
-reason = "In bist port B runs on core_clk while the link transmitter stays on link_clk. BIST holds the datapath in soft reset for its whole run, so rd_men and rd_addr stay 0, port B's clock gate opens only for BIST and word never loads, and the macro also ignores B_MEN, B_REN and B_ADDR while B_BIST_EN is 1."
-
-# rst_n around the datapath reset stages
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_splitter.*", "u_core.u_tile0.*", "u_core.u_tile1.*", "u_core.u_link_rx.*", "u_core.u_link_tx.*", "u_core.u_rst.u_link_dp_ack.u_stage1"]
-reason = "These registers take their reset, or in the tile rate copies and the acknowledge synchronizer their data, from a datapath reset stage. rst_n reaches them only through the test-mode bypass of the stages, which synthesis merged with the bypass upstream into gates that the case analysis does not cut. With test_mode and scan_en at 0 the merged logic equals the stage output, and every path from rst_n passes a gate whose other input holds it steady, so rst_n can neither clear these registers nor glitch their inputs."
+to = ["u_core.u_reorder.u_ram.u_macro", "u_core.u_reorder.u_ram.u_b_macro_gate.*", "u_core.u_reorder.u_ram.b_read_pending", "u_core.u_link_tx.word"]
+reason = "In bist port B runs on core_clk while the link transmitter stays on link_clk. BIST holds the datapath in soft reset for its whole run, so rd_men and rd_addr stay 0, port B's clock gate and read flag follow BIST alone and word never loads, and the macro also ignores B_MEN, B_REN and B_ADDR while B_BIST_EN is 1."
 
 # SPI front-end resets
 [[crossing]]
@@ -114,4 +107,4 @@ reason = "The SPI domain takes rst_n without a synchronizer, and its front end i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "rst_n clears every domain at once and is released in each through a two-flop reset synchronizer, whose stages pass a constant 1. Elsewhere it reaches only the reset pins of the datapath reset stages, through the test-mode bypass that they share."
+reason = "rst_n clears every domain at once and is released in each through a two-flop reset synchronizer, whose stages pass a constant 1. Elsewhere it reaches only the reset pins of the datapath reset stages, and the test-mode bypass of every stage, a library mux that test_mode holds on the synchronized reset in function."
