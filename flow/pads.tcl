@@ -63,4 +63,29 @@ set bonded [lsearch -all -inline -not [lmap inst [$block getInsts] {
     expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? [$inst getName] : ""}
 }] ""]
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$io_bondpad}]] $bonded
+
+# Signal ports on Metal5 of their bond pads
+# The bond pads reach from Metal2 to TopMetal2, and the ports are put on the
+# top one, which counts as signal metal above Metal5, the signals' top
+# layer. Supply ports stay on TopMetal2, which the grid is fed from.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set lowered 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set pin_boxes {}
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+            lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {![llength $pin_boxes]} continue
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $pin_boxes { odb::dbBox_create $pin $metal5 {*}$box }
+        $pin setPlacementStatus $status
+        incr lowered
+    }
+}
+puts "pads: $lowered signal ports on Metal5"
 remove_io_rows
