@@ -21,9 +21,10 @@ figure hold_wns_before $hold
 # that repair leaves (RSZ-0064). Each entry is a pin path.
 set hold_pins {}
 
-# Up to two rounds, each from the wires that the last one left. A round
-# costs about a minute, most of it in the router's first passes.
-set rounds 2
+# Up to four rounds, each from the wires that the last one left. A round
+# costs about a minute, most of it in the router's first passes, and on the
+# first routed run two rounds took setup from -0.511 to -0.030 ns.
+set rounds 4
 set changed_total 0
 set rerouted_total 0
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -39,7 +40,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     remove_fillers
     global_route -start_incremental
-    if {$setup < 0} { repair_timing -setup -setup_margin 0.0 -skip_cell_moves }
+    if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -skip_cell_moves }
     repair_timing -hold -hold_margin 0.03 -skip_cell_moves
     if {$round == 1} {
         foreach pin $hold_pins {
