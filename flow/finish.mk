@@ -203,11 +203,11 @@ finish-tests: check-clocks-test check-clock-ir-test xcheck-test check-utilizatio
 # Everything from the RTL to the GDS, sign-off and the project's own
 # checks. The IR check reads sign-off's ir files, so it runs after it.
 # Sign-off's [files] follow BUILD where its configuration has a [vars]
-# entry named build.
+# entry named build. SIGNOFF_ARGS passes more options, such as --record.
 SIGNOFF_VARS = $(if $(shell grep -s '^build *=' signoff/tcm_chip.toml),-D build=$(BUILD))
 
 signoff: $(NETLIST) $(BUILD)/final.gds handoff
 	status=0; \
-	signoff run signoff/tcm_chip.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/tcm_chip.toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory finish-checks finish-tests || status=1; \
 	exit $$status
