@@ -184,7 +184,7 @@ FLOORPLAN_ARGS = --settings flow/settings.tcl --pinout $(PINOUT) --lef $(CELL_LE
 
 check-utilization: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_ARGS) | tee $(CHECKS)/floorplan.txt
+	python3 scripts/check_floorplan.py --routed --def $(FINAL_DEF) $(FLOORPLAN_ARGS) | tee $(CHECKS)/floorplan.txt
 
 # The check must fail on the final layout with its row fill counted as
 # logic, once the outline is fixed.
@@ -192,7 +192,7 @@ check-utilization-test: $(FINAL_DEF)
 	rm -rf $(BUILD)/bad/utilization && mkdir -p $(BUILD)/bad/utilization
 	sed -e 's/^set outline_final .*/set outline_final 1/' flow/settings.tcl > $(BUILD)/bad/utilization/settings.tcl
 	sed -e 's/ sg13g2_fill_\([1248]\) + / sg13g2_inv_\1 + /' $(FINAL_DEF) > $(BUILD)/bad/utilization/final.def
-	! python3 scripts/check_floorplan.py --def $(BUILD)/bad/utilization/final.def --settings $(BUILD)/bad/utilization/settings.tcl \
+	! python3 scripts/check_floorplan.py --routed --def $(BUILD)/bad/utilization/final.def --settings $(BUILD)/bad/utilization/settings.tcl \
 	    --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS) > $(BUILD)/bad/utilization/run.log 2>&1
 	grep '^FAIL utilization' $(BUILD)/bad/utilization/run.log
 
@@ -209,5 +209,5 @@ SIGNOFF_VARS = $(if $(shell grep -s '^build *=' signoff/tcm_chip.toml),-D build=
 signoff: $(NETLIST) $(BUILD)/final.gds handoff
 	status=0; \
 	signoff run signoff/tcm_chip.toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory finish-checks finish-tests || status=1; \
+	$(MAKE) -k --no-print-directory finish-checks finish-tests || status=1; \
 	exit $$status

@@ -28,6 +28,9 @@ class Result:
         else:
             self.failed += 1
 
+    def skip(self, name, detail):
+        print(f"SKIP {name}: {detail}")
+
     def open_item(self, name, detail):
         print(f"OPEN {name}: {detail}")
         self.open.append(name)
@@ -108,7 +111,8 @@ def read_def(path):
             words = entry.split()
             if len(words) < 2 or words[0] != "-":
                 continue
-            pins = re.findall(r"\( (\S+) (\S+) \)", entry)
+            # connections only: a routed net's wiring after its first '+' has points too
+            pins = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", entry, maxsplit=1)[0])
             design["nets"][words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
     return design
 
@@ -138,6 +142,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pinout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a layout after the clock tree, whose tile fences have come off")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -264,7 +270,7 @@ def main():
                 if re.fullmatch(rf"u_tile{tile}(_\w+)?", name)}
 
     faults = []
-    for tile in ("0", "1"):
+    for tile in ("0", "1") if not args.routed else ():
         regions = tile_regions(tile)
         if not regions:
             faults.append(f"no region of u_tile{tile}")
@@ -279,7 +285,10 @@ def main():
                                for region in regions.values())]
         if outside:
             faults.append(f"{len(outside)} cells of u_tile{tile} outside its regions, such as {outside[0]}")
-    result.check("tile regions", not faults, "logic of each tile inside its fences " + "; ".join(faults))
+    if args.routed:
+        result.skip("tile regions", "the fences come off at the clock-tree stage; checked on the placed layout")
+    else:
+        result.check("tile regions", not faults, "logic of each tile inside its fences " + "; ".join(faults))
     for tile in ("0", "1"):
         prefix = re.compile(rf"^u_core[./]u_tile{tile}[./]")
         for name, region in sorted(tile_regions(tile).items()):
@@ -301,17 +310,23 @@ def main():
         for pin in pins:
             net_of[pin] = net
 
-    def scan_loads(net, seen):
+    # Repair may put buffers, delay cells and pairs of inverters on a chain.
+    def scan_loads(net, seen, inverted=False):
         found = []
         for inst, pin in nets.get(net, []):
             master = components.get(inst, ("",))[0]
-            if pin == "SCD":
+            if pin == "SCD" and not inverted:
                 found.append(inst)
-            elif (pin == "A" and master.startswith("sg13g2_buf")) or (pin == "D" and master.startswith("sg13g2_dllrq")):
+            elif (pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate"))) or (pin == "D" and master.startswith("sg13g2_dllrq")):
                 out = net_of.get((inst, "X" if pin == "A" else "Q"))
                 if out and out not in seen:
                     seen.add(out)
-                    found += scan_loads(out, seen)
+                    found += scan_loads(out, seen, inverted)
+            elif pin == "A" and master.startswith("sg13g2_inv"):
+                out = net_of.get((inst, "Y"))
+                if out and out not in seen:
+                    seen.add(out)
+                    found += scan_loads(out, seen, not inverted)
         return found
 
     flops = [name for name, component in components.items() if re.match(r"sg13g2_sdf", component[0])]
