@@ -71,6 +71,18 @@ foreach net [tree_path [lindex [loads_of $leaf] 0]] {
 if {[$forward_pin getNet] eq "NULL"} { error "no branch of the link output registers has room for link_out_clk" }
 puts "link_out_clk: forwarded from net [[$forward_pin getNet] getName]"
 
+# link tree delay
+# In shift the link registers take core_clk through the test clock mux at
+# the link tree's root, and that tree is 0.6 ns shorter than the core tree
+# at the slow corner (skew 0.619 ns, against 0.6). A buffer after the mux
+# lengthens it in every mode, where function times the link ports from the
+# registers' mean arrival and the crossings without latency.
+set link_mux_out [[[$block findInst u_core.u_rst.u_link_clk_mux.u_mux] findITerm X] getNet]
+insert_buffer -net [get_nets [$link_mux_out getName]] -buffer_cell sg13g2_buf_2 \
+    -buffer_name link_tree_delay -net_name link_tree_delay_net
+read_modes {func bist shift}
+estimate_parasitics -placement
+
 # SRAM clocks ahead of their registers
 source [file join [file dirname [info script]] sram_clock.tcl]
 
