@@ -10,12 +10,30 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
 set block [ord::get_db_block]
 
+# Slew, capacitance and fanout misses at cell pins. Macro and pad pins are
+# left out: the SRAM outputs carry a zero limit that no wire meets, and the
+# output pads face the board's load.
+proc electrical_misses {} {
+    tee -variable said {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set block [ord::get_db_block]
+    set count 0
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $said] {
+        if {![regexp {^(.*)/[^/]+$} $pin -> name]} { incr count; continue }
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ([[$inst getMaster] isBlock] || [[$inst getMaster] isPad])} continue
+        incr count
+    }
+    return $count
+}
+
 # timing on the extracted wires
 extract_corners
 set setup [measure {report_worst_slack -max -digits 3}]
 set hold [measure {report_worst_slack -min -digits 3}]
+set electrical [electrical_misses]
 figure setup_wns_before $setup
 figure hold_wns_before $hold
+figure electrical_misses_before $electrical
 
 # Endpoints named here get a delay cell in front of them, for hold misses
 # that repair leaves (RSZ-0064). Each entry is a pin path.
@@ -28,8 +46,8 @@ set rounds 4
 set changed_total 0
 set rerouted_total 0
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$setup >= 0 && $hold >= 0 && !($round == 1 && [llength $hold_pins])} break
-    puts [format "eco round %d: setup %.3f hold %.3f" $round $setup $hold]
+    if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !($round == 1 && [llength $hold_pins])} break
+    puts [format "eco round %d: setup %.3f hold %.3f, %d electrical misses" $round $setup $hold $electrical]
 
     # Cells as they stand, so that only new and changed ones move and only
     # their nets are routed again.
@@ -40,6 +58,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    if {$electrical > 0} { repair_design }
     if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -skip_cell_moves }
     repair_timing -hold -hold_margin 0.03 -skip_cell_moves
     if {$round == 1} {
@@ -96,6 +115,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     extract_corners
     set setup [measure {report_worst_slack -max -digits 3}]
     set hold [measure {report_worst_slack -min -digits 3}]
+    set electrical [electrical_misses]
 }
 if {$changed_total == 0} { puts "eco: setup and hold met on the routed database, nothing changed" }
 figure changed_cells $changed_total
@@ -105,6 +125,7 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 figure drc_violations [drc_count $build/$stage.drc.rpt]
 figure setup_wns $setup
 figure hold_wns $hold
+figure electrical_misses $electrical
 tee -variable said {check_antennas}
 if {![regexp {([0-9]+) net(s)? violat} $said -> antennas]} { error "the antenna check gave no count" }
 figure antenna_nets $antennas
