@@ -80,3 +80,43 @@ each run is in the .rst file named in the last column.
      - not routed
      - not measured
      - 2026-12-24_trial_route.rst
+   * - 2026-12-24 03:47
+     - 51b882f, band fences
+     - global route
+     - -0.141
+     - n/a
+     - +0.064
+     - 82 edges
+     - not routed
+     - not measured
+     - 2026-12-24_band_fences.rst
+   * - 2026-12-24 04:08
+     - 51b882f, 60 um strip gap
+     - ECO on the routed database (nominal extraction)
+     - +0.007 (flow), -0.230 (sign-off timing)
+     - n/a
+     - +0.074
+     - 0
+     - 0
+     - 715,400 um2 (sign-off)
+     - 2026-12-24_band_fences.rst
+   * - 2026-12-24 04:50
+     - c89ae8b (flow f6d6c39), run s8
+     - whole sign-off: FAIL on gatesim (bench), own clock check 0.619 ns skew in shift
+     - +0.018 (sign-off)
+     - 0.0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 715,400 um2
+     - 2026-12-24_first_signoff.rst
+   * - 2026-12-24 07:50
+     - c89ae8b, frozen (flow 0244fc5), run s9
+     - whole sign-off: SIGNOFF OPEN (mutants, goals), own checks pass
+     - +0.041 (sign-off)
+     - 0.0
+     - +0.070 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 31,954 cells / 719,771 um2 (48.9%)
+     - 2026-12-24_first_signoff.rst
