@@ -64,9 +64,10 @@ to 17 come from a second reading of the plan and the requirements.
      - A glitch-free clock mux drives both B_CLK and B_BIST_CLK and selects
        core_clk while port B is tested. Its select is set by case analysis
        in each mode.
-     - bench run ``test=bist`` on the RTL (passes); on the final netlist,
-       sign-off crossings and bist-mode timing through B_DOUT: open, since
-       no routed netlist has been signed off yet
+     - bench run ``test=bist`` on the RTL and, in sign-off's gatesim, on the
+       synthesized and routed netlists from random and all-ones starts;
+       sign-off crossings and bist-mode timing through B_DOUT on the routed
+       layout (all pass in the first complete sign-off run)
    * - 6
      - BIST started during traffic changes BIST_EN while memory enables are
        high, and the March overwrites live symbols and decisions.
@@ -122,8 +123,9 @@ to 17 come from a second reading of the plan and the requirements.
        comes from shared nets, and the macros are clocked about 0.5 ns ahead
        of their registers.
      - hold report at placement on the SRAM pins (-0.66 to -0.73 ns before
-       the tree) and the utilization script (44.9%); the hold-cell count
-       after the tree is open until a route is signed off
+       the tree); after routing and the ECO, 857 hold cells (9,448 um2) with
+       the SRAMs clocked 0.41 to 0.66 ns ahead, and hold met at every corner
+       in sign-off; utilization 48.9% (first complete sign-off run)
    * - 12
      - The reorder SRAM with halos takes 157 of a 160 um centre channel and
        leaves no row for its registers, hold cells and the link
@@ -137,8 +139,9 @@ to 17 come from a second reading of the plan and the requirements.
        TopMetal1 vertical and TopMetal2 horizontal.
      - medium
      - TopMetal1 straps are vertical and TopMetal2 straps horizontal.
-     - power grid stage with check_power_grid (passes on VDD and VSS); the
-       IR-drop run is open until a route is signed off
+     - power grid stage with check_power_grid (passes on VDD and VSS);
+       sign-off's static IR drop at the virus workload and the project's
+       clock-buffer check (first complete sign-off run)
    * - 14
      - The soft reset held during BIST would also clear the wrappers' fail
        flags, so a macro with a stuck bit reads as passing.

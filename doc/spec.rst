@@ -402,6 +402,11 @@ those inputs, which come straight from registers. The 0.6 ns skew limit
 applies to registers, and the macro clock pins are held to their offset
 instead.
 
+In shift the link and SPI registers take core_clk through the test clock
+muxes, so the skew limit then covers them too. The link tree is shorter than
+the core tree, and a buffer after the link test mux lengthens it: shift skew
+is 0.516 ns at the slow corner with it and was 0.619 ns without.
+
 link_clk enters at the west pad and is balanced from one root over the whole
 die, about 2 ns of tree, because its port registers sit at the west pads
 (input link) and at the east pads (output link). Every port register lies
@@ -714,6 +719,22 @@ is set by the core and not by the pads.
 The outline is fixed at RTL freeze from the measured cell area, and the
 tiles then run at a higher local density than the top-level regions. The
 figures below are drawn for a 1,650 um core.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c89ae8b. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
+The first complete route of the frozen RTL (run s9, flow of commit 0244fc5)
+has 719,771 um2 of standard cells (fill left out), which is 48.9% of the
+1,471,368 um2 that a 1,650 um core leaves beside the SRAMs, their halos and
+the keep-out. At 52% the cells need 1,384,175 um2. With the 1,241,332 um2 of
+SRAMs, halos and keep-out unchanged, that gives a square core of 1,620 um, a
+die of 1,620 + 2 x 360 = 2,340 um and a die area of 5,477,000 um2. Note that
+on a 1,620 um core the tile strips (1,293 um) and the keep-out (350 um) no
+longer fit side by side, so that outline needs a narrower strip or a
+smaller keep-out. Until it is fixed, the layout keeps the 1,650 um core.
 
 Regions
 ~~~~~~~
