@@ -39,7 +39,7 @@ export FLOW_BUILD := $(BUILD)
 export SDC PINOUT
 export NETLIST := $(BUILD)/synth/tcm_chip.v
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/procs.tcl
 
 .PHONY: all ci function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early equiv equiv-test clean FORCE
 

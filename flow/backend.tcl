@@ -24,25 +24,15 @@ foreach corner $corners {
     foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 }
 
-# Reads the constraints of each mode, into a mode of its own when there are
-# several scenes, and stops on a line that matches nothing, because the
-# timer only warns of it.
+source [file join [file dirname [info script]] procs.tcl]
+
+# Reads every mode, one scene for each mode and corner when there are
+# several.
 proc read_modes {modes} {
     set ::modes_read $modes
     set scenes [expr {[llength $modes] * [llength $::corners] > 1}]
     foreach mode $modes {
-        set ::env(SIGNOFF_MODE) $mode
-        set ::SIGNOFF_MODE $mode
-        if {$scenes} {
-            tee -variable said [list read_sdc -mode $mode $::env(SDC)]
-        } else {
-            tee -variable said [list read_sdc $::env(SDC)]
-        }
-        puts $said
-        set misses [regexp -all -line -inline {^.*(not found|matches nothing|no .* match|does nothing).*$} $said]
-        if {[llength $misses]} {
-            error "constraints of mode $mode name objects that do not exist:\n[join $misses \n]"
-        }
+        read_mode $::env(SDC) $mode [expr {$scenes ? $mode : ""}]
     }
     if {$scenes && ![info exists ::scenes_defined]} {
         foreach mode $modes {
@@ -52,22 +42,6 @@ proc read_modes {modes} {
         }
         set ::scenes_defined 1
     }
-}
-
-# Stops on a supply pin that is on no supply net of its kind, such as that
-# of a cell added since the last global_connect.
-proc check_supplies {} {
-    set faults 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach iterm [$inst getITerms] {
-            set type [[$iterm getMTerm] getSigType]
-            if {$type ni {POWER GROUND}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne $type} { incr faults }
-        }
-    }
-    if {$faults} { error "$faults supply pins on no supply net" }
-    puts "supplies: every supply pin is on its net"
 }
 
 # The router's antenna cure fills the gaps that it opens from the library's
@@ -101,11 +75,6 @@ proc drc_count {report} {
     if {[regexp {([0-9]+) violations?} $said -> count]} { return $count }
     if {[regexp -nocase {no violation|clean} $said]} { return 0 }
     error "the routing check gave no count"
-}
-
-proc save_stage {name} {
-    write_db $::build/$name.odb
-    write_def $::build/$name.def
 }
 
 # Returns the number that a report command prints last.
