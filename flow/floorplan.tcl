@@ -88,42 +88,96 @@ foreach row [$block getRows] {
 # decision-bank wrappers, whose macros face it, and the traceback, which
 # reads all four banks' words; the symbol band takes the symbol-buffer
 # wrappers, the tile control, the reslicer, the packer and the tile's own
-# registers. The strips' gaps stay outside both,
-# for routing and repair buffers. The fences stop short of the core's west
-# edge, where the ring's straps leave too few horizontal tracks for the ACS
-# band's wires (global routing overflowed there by 8 tracks an edge).
+# registers. The strips' gaps stay outside both, for routing and repair
+# buffers. The fences stop short of the core's west edge, where the ring's
+# straps leave too few horizontal tracks for the ACS band's wires (global
+# routing overflowed there by 8 tracks an edge).
+#
+# East of the strips the bands run on to the core's east margin wherever the
+# keep-out leaves room: tile 0's ACS and symbol bands and tile 1's symbol
+# band. Around the strips' east ends the bands also meet without a macro in
+# between, which gives the nets that cross the inner strip a third passage.
 set acs_units {u_acs u_acs_rst u_bmu u_bmu_rst u_decbank0 u_decbank1 u_decbank2 u_decbank3 u_traceback u_traceback_rst}
 set tile_width [expr {$strip_west + 2 * $macro_width + $strip_gap + $macro_halo}]
 set west_margin 20.0
+set east_margin 10.0
+set band_east [expr {$core_w - $east_margin}]
+set keepout_west [expr {$keepout_x - $core_x}]
 set band_boxes [dict create \
     acs [list [expr {$outer_y + $macro_height}] $upper_y] \
     symbol [list [expr {$upper_y + $macro_height}] $symbol_y]]
+set regions {}
 foreach tile {0 1} {
-    set groups [dict create]
     foreach band {acs symbol} {
         lassign [dict get $band_boxes $band] low high
         if {$tile == 1} {
             lassign [list [expr {$core_h - $high}] [expr {$core_h - $low}]] low high
         }
-        set box [list [expr {$core_x + $west_margin}] [expr {$core_y + $low}] [expr {$core_x + $tile_width}] [expr {$core_y + $high}]]
-        set region [odb::dbRegion_create $block u_tile${tile}_$band]
-        $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-        dict set groups $band [odb::dbGroup_create $region u_tile${tile}_$band]
-        dict set boxes $band $box
+        set east [expr {$band_east}]
+        if {$high > $keepout_y - $core_y} { set east $keepout_west }
+        lappend regions u_tile${tile}_$band [list [list $west_margin $low $east $high]]
     }
-    set members [dict create acs 0 symbol 0]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {![regexp "^u_core\[./\]u_tile$tile\[./\](\[^./\]+)" [$inst getName] -> unit]} continue
-        set band [expr {$unit in $acs_units ? "acs" : "symbol"}]
-        [dict get $groups $band] addInst $inst
-        dict incr members $band
+}
+
+# top-level regions, by data flow
+# The link receiver, input FIFO and splitter take the west of the channel,
+# next to the input link's pads. BIST sits in the middle of the channel, the
+# shortest reach to all 13 macros. The reorder buffer and the link
+# transmitter take the reorder SRAM's cell band and the block east of tile
+# 0's strips, next to the output link's pads. SPI, registers, reset and
+# clock control take the corner east of tile 0's outer strip, nearest the
+# SPI pads and the clock and reset pads that the south side carries. The
+# clock muxes stay free, so that each sits where its clock's tree starts.
+set channel_low $tile_height
+set channel_high [expr {$core_h - $tile_height}]
+set reorder_top [expr {$channel_low + $reorder_band}]
+set sram_west [expr {$core_w - $macro_halo - $dual_width - $macro_halo}]
+set strips_east [expr {$tile_width + $macro_halo}]
+set west_channel 700.0
+set outer_east [expr {$strip_west + 2 * $macro_width + $outer_gap + $macro_halo}]
+set top_units [dict create \
+    u_top_west {u_link_rx u_in_fifo u_splitter} \
+    u_top_bist {u_mbist} \
+    u_top_east {u_reorder u_link_tx} \
+    u_top_control {u_spi u_regs u_rst}]
+lappend regions \
+    u_top_west [list [list $west_margin $channel_low $west_channel $channel_high]] \
+    u_top_bist [list [list $west_channel $reorder_top $sram_west $channel_high]] \
+    u_top_east [list [list $sram_west $channel_low $band_east $reorder_top] \
+        [list $strips_east $symbol_y $band_east $channel_low]] \
+    u_top_control [list [list $outer_east 0.0 $band_east $macro_height]]
+
+set groups [dict create]
+foreach {name boxes} $regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region {*}[lmap value [list [expr {$core_x + $x0}] [expr {$core_y + $y0}] [expr {$core_x + $x1}] [expr {$core_y + $y1}]] {expr {round($value * $dbu)}}]
     }
-    foreach band {acs symbol} {
-        puts "region u_tile${tile}_$band: [dict get $members $band] cells in [dict get $boxes $band]"
-        if {[dict get $members $band] == 0} { error "region u_tile${tile}_$band has no cells" }
+    dict set groups $name [odb::dbGroup_create $region $name]
+    dict set members $name 0
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_core[./]u_tile([01])[./]([^./]+)} $name -> tile unit]} {
+        set region u_tile${tile}_[expr {$unit in $acs_units ? "acs" : "symbol"}]
+    } elseif {[regexp {^u_core[./](u_[^./]+)[./]} $name -> unit] && ![string match *clk_mux* $name]} {
+        set region ""
+        dict for {top units} $top_units {
+            if {$unit in $units} { set region $top }
+        }
+        if {$region eq ""} continue
+    } else {
+        continue
     }
+    [dict get $groups $region] addInst $inst
+    dict incr members $region
+}
+foreach {name boxes} $regions {
+    puts "region $name: [dict get $members $name] cells in $boxes"
+    if {[dict get $members $name] == 0} { error "region $name has no cells" }
 }
 
 check_macros

@@ -39,13 +39,17 @@ proc put_macro {inst x y orient} {
 set tile_height [expr {($core_h - $channel_height) / 2}]
 set west_x $strip_west
 set east_x [expr {$strip_west + $macro_width + $strip_gap}]
+# The outer strips' pins face the ACS band and no net has to cross them, so
+# their gap is only the two halos, which keeps tile 1's outer strip clear
+# of the keep-out.
+set outer_east_x [expr {$strip_west + $macro_width + $outer_gap}]
 set symbol_y [expr {$tile_height - $macro_halo - $macro_height}]
 set upper_y [expr {$symbol_y - $symbol_band - $macro_height}]
 set outer_y 0.0
 set acs_band [expr {$upper_y - $outer_y - $macro_height}]
 puts [format "strips: ACS band %.2f um, symbol band %.2f um" $acs_band $symbol_band]
 set strips [list \
-    decbank0 $west_x $outer_y MX decbank1 $east_x $outer_y MX \
+    decbank0 $west_x $outer_y MX decbank1 $outer_east_x $outer_y MX \
     decbank2 $west_x $upper_y R0 decbank3 $east_x $upper_y R0 \
     symbuf0 $west_x $symbol_y R0 symbuf1 $east_x $symbol_y R0]
 

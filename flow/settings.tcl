@@ -6,8 +6,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan: the core is square and everything else follows from its side.
 # The outline is fixed at RTL freeze from the measured cell area.
-set core_side 1650.0
-set outline_final 0
+set core_side 1620.3
+set outline_final 1
 set core_gap 40.0
 set io_length 180.0
 set io_bondpad 70.0
@@ -17,12 +17,13 @@ set die_side [expr {$core_side + 2 * ($io_offset + $io_length + $core_gap)}]
 set site CoreSite
 
 # floorplan bands, core coordinates in um
-set channel_height 220.0
+set channel_height 210.0
 set strip_gap 60.0
+set outer_gap 20.0
 set strip_west 30.0
 set macro_halo 10.0
-set symbol_band 95.0
-set reorder_band 60.0
+set symbol_band 85.0
+set reorder_band 50.0
 set keepout_side 350.0
 
 # routing
