@@ -124,10 +124,11 @@ foreach tile {0 1} {
 # next to the input link's pads. BIST sits in the middle of the channel, the
 # shortest reach to all 13 macros. The reorder buffer and the link
 # transmitter take the reorder SRAM's cell band and the block east of tile
-# 0's strips, next to the output link's pads. SPI, registers, reset and
-# clock control take the corner east of tile 0's outer strip, nearest the
-# SPI pads and the clock and reset pads that the south side carries. The
-# clock muxes stay free, so that each sits where its clock's tree starts.
+# 0's strips, next to the output link's pads. The SPI slave and the
+# registers take the corner east of tile 0's outer strip, nearest the SPI
+# pads. Reset and clock control stay free: fenced into that corner, the core
+# reset reached the tiles through 40 buffers (5.5 ns), while the placer puts
+# its synchronizers near the middle of their loads.
 set channel_low $tile_height
 set channel_high [expr {$core_h - $tile_height}]
 set reorder_top [expr {$channel_low + $reorder_band}]
@@ -139,7 +140,7 @@ set top_units [dict create \
     u_top_west {u_link_rx u_in_fifo u_splitter} \
     u_top_bist {u_mbist} \
     u_top_east {u_reorder u_link_tx} \
-    u_top_control {u_spi u_regs u_rst}]
+    u_top_control {u_spi u_regs}]
 lappend regions \
     u_top_west [list [list $west_margin $channel_low $west_channel $channel_high]] \
     u_top_bist [list [list $west_channel $reorder_top $sram_west $channel_high]] \
@@ -158,11 +159,32 @@ foreach {name boxes} $regions {
     dict set groups $name [odb::dbGroup_create $region $name]
     dict set members $name 0
 }
+# The tile's own gates, outside its units, go to the band that holds most of
+# the cells that they connect to. In the symbol band by default, those
+# between traceback registers crossed the inner strip twice, and global
+# routing took them round the strip by a different way in every round
+# (about 0.46 pF and 1.8 ns on one such net).
+proc tile_unit_band {inst acs_units} {
+    set votes [dict create acs 0 symbol 0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+        foreach other [$net getITerms] {
+            if {[regexp {^u_core[./]u_tile[01][./](u_[^./]+)[./]} [[$other getInst] getName] -> unit]} {
+                dict incr votes [expr {$unit in $acs_units ? "acs" : "symbol"}]
+            }
+        }
+    }
+    expr {[dict get $votes acs] > [dict get $votes symbol] ? "acs" : "symbol"}
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[regexp {^u_core[./]u_tile([01])[./]([^./]+)} $name -> tile unit]} {
+    if {[regexp {^u_core[./]u_tile([01])[./](u_[^./]+)[./]} $name -> tile unit]} {
         set region u_tile${tile}_[expr {$unit in $acs_units ? "acs" : "symbol"}]
+    } elseif {[regexp {^u_core[./]u_tile([01])[./]} $name -> tile]} {
+        set region u_tile${tile}_[tile_unit_band $inst $acs_units]
     } elseif {[regexp {^u_core[./](u_[^./]+)[./]} $name -> unit] && ![string match *clk_mux* $name]} {
         set region ""
         dict for {top units} $top_units {

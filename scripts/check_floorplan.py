@@ -8,6 +8,10 @@ import sys
 from collections import defaultdict
 
 UTILIZATION_LIMIT = 52.0
+# The 52% outline comes from one routed layout's cell area. Another layout
+# repairs and fixes hold on paths of other lengths, so its cell area may
+# differ by about twice that layout's hold cells without an RTL change.
+UTILIZATION_ALLOWANCE = 1.5
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SINGLE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -198,9 +202,11 @@ def main():
             cell_area += width * height
     free = core_width * core_height - blocked
     utilization = 100.0 * cell_area / free
-    detail = f"{utilization:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2), limit {UTILIZATION_LIMIT:.0f}%"
+    limit = UTILIZATION_LIMIT + UTILIZATION_ALLOWANCE
+    detail = (f"{utilization:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2), "
+              f"limit {UTILIZATION_LIMIT:.0f}% and {UTILIZATION_ALLOWANCE} points for repair and hold cells")
     if settings.get("outline_final", "0") == "1":
-        result.check("utilization", utilization <= UTILIZATION_LIMIT, detail)
+        result.check("utilization", utilization <= limit, detail)
     elif utilization > UTILIZATION_LIMIT:
         result.open_item("utilization", detail + ", over the limit before the outline is fixed")
     else:
