@@ -154,16 +154,18 @@ foreach inst $placing {
 # Segment ends
 # A synchronizer's first stage must feed nothing but its second stage in
 # function, and in shift it must not drive the long route to a scan_out pad
-# or a lockup latch, so it moves one place up when it would end a segment.
+# or a lockup latch, so the nearest flop before it that is no first stage
+# takes the segment's end instead.
 for {set chain 0} {$chain < $chains} {incr chain} {
     for {set index 0} {$index < [llength $segments($chain)]} {incr index} {
         lassign [lindex $segments($chain) $index] tree members
-        set end [lindex $members end]
-        if {![string match *u_stage1 [$end getName]]} continue
-        if {[llength $members] < 2 || [string match *u_stage1 [[lindex $members end-1] getName]]} {
-            error "chain $chain: no place for [$end getName] inside its segment"
+        if {![string match *u_stage1 [[lindex $members end] getName]]} continue
+        set last [llength $members]
+        while {[incr last -1] >= 0 && [string match *u_stage1 [[lindex $members $last] getName]]} {}
+        if {$last < 0} {
+            error "chain $chain: no place for [[lindex $members end] getName] inside its segment"
         }
-        set members [lreplace $members end-1 end $end [lindex $members end-1]]
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
         lset segments($chain) $index [list $tree $members]
     }
 }
