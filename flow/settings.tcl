@@ -6,7 +6,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan: the core is square and everything else follows from its side.
 # The outline is fixed at RTL freeze from the measured cell area.
-set core_side 1620.3
+set core_side 1620.2
 set outline_final 1
 set core_gap 40.0
 set io_length 180.0
