@@ -3,7 +3,8 @@
 
 include tools/xcheck.mk
 
-.PHONY: gds handoff check-clocks check-clocks-test check-clock-ir check-clock-ir-test check-scan check-scan-test \
+.PHONY: gds handoff handoff-copy pinout check-handoff check-handoff-test check-pinout-test ir-maps ir-maps-record \
+    check-ir check-ir-test check-clocks check-clocks-test check-clock-ir check-clock-ir-test check-scan check-scan-test \
     xcheck xcheck-test check-utilization check-utilization-test finish-checks finish-tests signoff
 
 # the back end's last stage
@@ -12,6 +13,7 @@ FINAL_DEF ?= $(BUILD)/final.def
 FINAL_NETLIST ?= $(BUILD)/final.v
 PYTHON_EXE ?= python3
 CHECKS := $(BUILD)/checks
+SIGNOFF_OUT := build/signoff/tcm_chip
 
 # corners of the hand-off views and the clock checks
 VIEW_CORNERS := slow typ fast
@@ -47,46 +49,178 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 gds: $(BUILD)/final.gds
 
 # hand-off views
+# The views, and the work behind them, go to folders of their own, so that
+# they can be made beside an existing build: HANDOFF=... HANDOFF_WORK=...
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/tcm_chip_$(corner).spef)
 HANDOFF_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/tcm_chip_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/tcm_chip_$(mode).sdc)
-HANDOFF_FILES := $(HANDOFF)/tcm_chip.gds $(HANDOFF)/tcm_chip.lef $(HANDOFF)/tcm_chip.v $(HANDOFF_TIMING) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-VIEW_SDC := $(BUILD)/views.sdc
+HANDOFF_NETLISTS := $(HANDOFF)/tcm_chip.v $(HANDOFF)/tcm_chip_logic.v
+HANDOFF_FILES := $(HANDOFF)/tcm_chip.gds $(HANDOFF)/tcm_chip.lef $(HANDOFF_NETLISTS) $(HANDOFF_TIMING) $(HANDOFF_SPEFS) \
+    $(HANDOFF_SDCS) $(HANDOFF)/pinout.rst
+VIEW_SDC := $(HANDOFF_WORK)/views.sdc
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_Filler* sg13g2_Corner bondpad_70x70
 handoff_env = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(VIEW_SDC)
 
-$(STAMPS)/handoff.sum: $(FINAL_DB) FORCE
+# name and commit of the layout run, for captions and notes
+LAYOUT_RUN ?= $(BUILD)
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+$(HANDOFF_WORK)/handoff.sum: $(FINAL_DB) FORCE
+	@mkdir -p $(HANDOFF_LOGS)
 	$(call stamp,$(FINAL_DB) $(SDC) $(FLOW_COMMON) flow/handoff.tcl $(EXTRACTION_RULES) $(foreach corner,$(VIEW_CORNERS),$(CORNER_LIBS_$(corner))))
 
 # The timing views are written from the constraints without driving cells.
 $(VIEW_SDC): $(SDC)
+	@mkdir -p $(HANDOFF_WORK)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(HANDOFF)/tcm_chip_%.spef $(HANDOFF)/tcm_chip_%.lib: $(STAMPS)/handoff.sum $(VIEW_SDC)
+# One corner a session: with several loaded, the fast view got the slow
+# corner's clock-to-output.
+$(HANDOFF)/tcm_chip_%.spef $(HANDOFF)/tcm_chip_%.lib: $(HANDOFF_WORK)/handoff.sum $(VIEW_SDC)
 	@mkdir -p $(HANDOFF)
 	$(handoff_env) HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
-	    $(call layout,flow/handoff.tcl,$(LOGS)/handoff.$*.log)
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff.$*.log)
 
-$(HANDOFF)/tcm_chip_%.sdc: $(STAMPS)/handoff.sum
+$(HANDOFF)/tcm_chip_%.sdc: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF)
 	$(handoff_env) HANDOFF_STEP=mode HANDOFF_MODE=$* HANDOFF_LIBS="$(CORNER_LIBS_typ)" \
-	    $(call layout,flow/handoff.tcl,$(LOGS)/handoff.$*.log)
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff.$*.log)
 
-$(HANDOFF)/tcm_chip.lef: $(STAMPS)/handoff.sum
+$(HANDOFF)/tcm_chip.lef: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF)
-	$(handoff_env) HANDOFF_STEP=lef HANDOFF_LIBS="$(CORNER_LIBS_typ)" $(call layout,flow/handoff.tcl,$(LOGS)/handoff.lef.log)
+	$(handoff_env) HANDOFF_STEP=lef HANDOFF_LIBS="$(CORNER_LIBS_typ)" $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff.lef.log)
 
-$(HANDOFF)/tcm_chip.v: $(FINAL_NETLIST)
+$(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	$(handoff_env) HANDOFF_STEP=netlist HANDOFF_LIBS="$(CORNER_LIBS_typ)" HANDOFF_PHYSICAL_CELLS='$(HANDOFF_PHYSICAL_CELLS)' \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff.netlist.log)
 
 $(HANDOFF)/tcm_chip.gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# pinout table, refused where the layout and the pad list disagree
+PINOUT_ARGS = --pads flow/pads.tcl --lef $(IO_LEF) --run $(LAYOUT_RUN)
+
+$(HANDOFF)/pinout.rst: $(FINAL_DEF) $(PINOUT) flow/pads.tcl scripts/pinout.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/pinout.py --def $(FINAL_DEF) --pinout $(PINOUT) $(PINOUT_ARGS) --out $@
+
+pinout: $(HANDOFF)/pinout.rst
+	cp $< doc/pinout.rst
+
+# the check must fail on a pad list with two link inputs swapped
+check-pinout-test: $(FINAL_DEF) scripts/pinout.py
+	rm -rf $(HANDOFF_WORK)/bad/pinout && mkdir -p $(HANDOFF_WORK)/bad/pinout
+	awk -F, -v OFS=, '$$1 == "west" && $$2 == 5 {$$2 = 6; print; next} $$1 == "west" && $$2 == 6 {$$2 = 5} 1' \
+	    $(PINOUT) > $(HANDOFF_WORK)/bad/pinout/pinout.csv
+	! python3 scripts/pinout.py --def $(FINAL_DEF) --pinout $(HANDOFF_WORK)/bad/pinout/pinout.csv $(PINOUT_ARGS) \
+	    --out $(HANDOFF_WORK)/bad/pinout/pinout.rst > $(HANDOFF_WORK)/bad/pinout/run.log 2>&1
+	grep -q '^FAIL west: place 5 holds u_pad_link_in_i_0 in the layout, u_pad_link_in_i_1 in the list' $(HANDOFF_WORK)/bad/pinout/run.log
+	@echo "check-pinout-test: the check fails on a pad list with two pads swapped"
+
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
+
+# LEF and Liberty views kept in the repository, which sign-off holds to the
+# ones just built
+handoff-copy: $(HANDOFF)/tcm_chip.lef $(HANDOFF_TIMING)
+	mkdir -p handoff
+	cp $^ handoff/
+
+# the views read back in the timer: the flat chip in every mode and corner,
+# and the timing model in func at every corner
+HANDOFF_CHECK := $(HANDOFF_WORK)/timing
+HANDOFF_READBACK := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/flat_$(mode)_$(corner).summary))
+HANDOFF_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/model_func_$(corner).ports.tsv)
+HANDOFF_CHECK_ARGS = --def $(FINAL_DEF) --physical $(foreach cell,$(HANDOFF_PHYSICAL_CELLS),'$(cell)')
+check_env = HANDOFF_DIR=$(HANDOFF) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*))
+
+$(HANDOFF_CHECK)/flat_%.summary: $(HANDOFF_FILES) flow/handoff_check.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	$(check_env) CHECK_STEP=flat CHECK_OUT=$(HANDOFF_CHECK)/flat_$* \
+	    CHECK_LIBS="$(CORNER_LIBS_$(word 2,$(subst _, ,$*))) flow/views/bondpad_70x70.lib" \
+	    $(call layout,flow/handoff_check.tcl,$(HANDOFF_CHECK)/flat_$*.log)
+
+$(HANDOFF_CHECK)/model_%.ports.tsv: $(HANDOFF_FILES) flow/handoff_check.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	$(check_env) CHECK_STEP=model CHECK_OUT=$(HANDOFF_CHECK)/model_$* $(call layout,flow/handoff_check.tcl,$(HANDOFF_CHECK)/model_$*.log)
+
+check-handoff: $(HANDOFF_READBACK) $(HANDOFF_MODELS) scripts/check_handoff.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_handoff.py --views $(HANDOFF) --timing $(HANDOFF_CHECK) $(HANDOFF_CHECK_ARGS) | tee $(CHECKS)/handoff.txt
+
+# The check must fail on the slow timing model standing in for the fast one,
+# the trap of writing all corners in one session, and on a LEF pin moved by
+# 1 um.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad/handoff
+
+check-handoff-test: $(HANDOFF_READBACK) $(HANDOFF_MODELS) scripts/check_handoff.py
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/timing
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_BAD)/views/
+	cp $(HANDOFF_READBACK) $(HANDOFF_MODELS) $(patsubst %.summary,%.ports.tsv,$(HANDOFF_READBACK)) $(HANDOFF_BAD)/timing/
+	rm $(HANDOFF_BAD)/views/tcm_chip_fast.lib $(HANDOFF_BAD)/views/tcm_chip.lef
+	cp $(HANDOFF)/tcm_chip_slow.lib $(HANDOFF_BAD)/views/tcm_chip_fast.lib
+	HANDOFF_DIR=$(HANDOFF_BAD)/views CHECK_MODE=func CHECK_CORNER=fast CHECK_STEP=model CHECK_OUT=$(HANDOFF_BAD)/timing/model_func_fast \
+	    $(call layout,flow/handoff_check.tcl,$(HANDOFF_BAD)/model.log)
+	awk '/^  PIN core_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 1; $$4 += 1; pin = 0} 1' $(HANDOFF)/tcm_chip.lef > $(HANDOFF_BAD)/views/tcm_chip.lef
+	! python3 scripts/check_handoff.py --views $(HANDOFF_BAD)/views --timing $(HANDOFF_BAD)/timing $(HANDOFF_CHECK_ARGS) \
+	    > $(HANDOFF_BAD)/run.log 2>&1
+	grep -q '^FAIL timing fast: ' $(HANDOFF_BAD)/run.log
+	grep -q '^FAIL LEF: pin core_clk has other shapes' $(HANDOFF_BAD)/run.log
+	@echo "check-handoff-test: the check fails on the slow model at the fast corner and on a moved LEF pin"
+
+# static IR drop at 1.25 times the virus power, from sign-off's instance power
+# of the virus run, with the supply pads as sources as at sign-off
+IR_MAPS := $(BUILD)/ir_maps
+IR_SCALE := 1.25
+IR_NETS := VDD VSS
+IR_POWER = $(SIGNOFF_OUT)/power/instances.tsv
+IR_VOLTAGES = $(foreach net,$(IR_NETS),$(IR_MAPS)/$(net).voltage.csv)
+IR_ARGS = --def $(FINAL_DEF) --nets $(IR_NETS)
+
+$(IR_MAPS)/%.voltage.csv: $(FINAL_DB) $(IR_POWER) flow/ir_drop.tcl
+	@mkdir -p $(IR_MAPS)
+	IR_DB=$(FINAL_DB) IR_NET=$* IR_POWER=$(IR_POWER) IR_SCALE=$(IR_SCALE) IR_SUPPLY=1.2 IR_OUT=$(IR_MAPS) \
+	    $(call layout,flow/ir_drop.tcl,$(IR_MAPS)/$*.log)
+
+$(IR_MAPS)/summary.txt: $(IR_VOLTAGES) $(FINAL_DEF) scripts/ir_maps.py
+	python3 scripts/ir_maps.py --ir $(IR_MAPS) $(IR_ARGS) --lef $(CELL_LEF) $(MACRO_LEFS) --power $(IR_POWER) \
+	    --scale $(IR_SCALE) --run $(LAYOUT_RUN) --commit $(LAYOUT_COMMIT) --out $(IR_MAPS)
+
+check-ir: $(IR_VOLTAGES) scripts/check_ir.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_ir.py --ir $(IR_MAPS) $(IR_ARGS) --lef $(CELL_LEF) | tee $(CHECKS)/ir.txt
+
+ir-maps: $(IR_MAPS)/summary.txt check-ir
+
+# maps and tables of the record in runs/
+ir-maps-record: ir-maps
+	cp $(IR_MAPS)/ir_maps_*.png $(IR_MAPS)/ir_maps.rst runs/
+
+# The check must fail on a limit of 1 mV, on one clock buffer 20 mV below
+# VDD (within the rail's limit), and on a cut line.
+IR_BAD := $(IR_MAPS)/bad
+
+check-ir-test: $(IR_VOLTAGES) scripts/check_ir.py
+	rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/low $(IR_BAD)/cut
+	! python3 scripts/check_ir.py --ir $(IR_MAPS) $(IR_ARGS) --lef $(CELL_LEF) --rail-limit-mv 1.0 > $(IR_BAD)/tight.log 2>&1
+	grep -q '^FAIL VDD: worst drop' $(IR_BAD)/tight.log
+	cp $(IR_MAPS)/VSS.voltage.csv $(IR_BAD)/low/
+	awk -F, -v OFS=, '$$1 ~ /^clkbuf_/ && !done {$$6 = "1.180000"; done = 1; print $$1 > "$(IR_BAD)/low.cell"} 1' \
+	    $(IR_MAPS)/VDD.voltage.csv > $(IR_BAD)/low/VDD.voltage.csv
+	! python3 scripts/check_ir.py --ir $(IR_BAD)/low $(IR_ARGS) --lef $(CELL_LEF) > $(IR_BAD)/low.log 2>&1
+	grep -F -q "FAIL VDD: clock cell $$(cat $(IR_BAD)/low.cell) " $(IR_BAD)/low.log
+	! grep -q '^FAIL VDD: worst drop' $(IR_BAD)/low.log
+	cp $(IR_MAPS)/VSS.voltage.csv $(IR_BAD)/cut/
+	{ head -n 1000 $(IR_MAPS)/VDD.voltage.csv; echo 'clkbuf_0__014_,VDD,Metal1,1.0'; } > $(IR_BAD)/cut/VDD.voltage.csv
+	! python3 scripts/check_ir.py --ir $(IR_BAD)/cut $(IR_ARGS) --lef $(CELL_LEF) > $(IR_BAD)/cut.log 2>&1
+	grep -q 'unreadable' $(IR_BAD)/cut.log
+	@echo "check-ir-test: the check fails on a tight limit, on a clock buffer 20 mV low and on a cut line"
 
 # clock insertion, skew and link port spread at every mode and corner
 CLOCK_ARRIVALS := $(BUILD)/clocks
@@ -117,7 +251,6 @@ check-clocks-test: $(CLOCK_REPORTS) scripts/check_clocks.py
 	@echo "check-clocks-test: the check fails on a late register and on a missing corner"
 
 # IR drop at the clock buffers and gates, from sign-off's ir files
-SIGNOFF_OUT := build/signoff/tcm_chip
 CLOCK_IR_ARGS = --def $(FINAL_DEF) --lef $(CELL_LEF)
 
 check-clock-ir: $(FINAL_DEF)
@@ -196,9 +329,10 @@ check-utilization-test: $(FINAL_DEF)
 	    --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS) > $(BUILD)/bad/utilization/run.log 2>&1
 	grep '^FAIL utilization' $(BUILD)/bad/utilization/run.log
 
-finish-checks: check-clocks check-clock-ir xcheck check-utilization check-scan
+finish-checks: check-clocks check-clock-ir ir-maps check-handoff xcheck check-utilization check-scan
 
-finish-tests: check-clocks-test check-clock-ir-test xcheck-test check-utilization-test check-scan-test
+finish-tests: check-clocks-test check-clock-ir-test check-ir-test check-handoff-test check-pinout-test xcheck-test \
+    check-utilization-test check-scan-test
 
 # Everything from the RTL to the GDS, sign-off and the project's own
 # checks. The IR check reads sign-off's ir files, so it runs after it.

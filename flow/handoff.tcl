@@ -67,6 +67,14 @@ switch $step {
     lef {
         write_abstract_lef -bloat_occupied_layers $out/tcm_chip.lef
     }
+    netlist {
+        # Physical-only cells: row fill, decap and taps, antenna diodes, and
+        # the ring's fillers, corners and bond pads. The antenna diodes and
+        # bond pads sit on signal nets, so the SPEF names their pins and
+        # belongs to the full netlist.
+        write_verilog $out/tcm_chip.v
+        write_verilog -remove_cells $::env(HANDOFF_PHYSICAL_CELLS) $out/tcm_chip_logic.v
+    }
     default {
         error "unknown hand-off step $step"
     }
