@@ -188,3 +188,18 @@ if {!$test} {
 if {!$test} {
     set_max_delay [expr {0.4 * 50.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 }
+
+# SPI front end release by rst_n
+# A frame that armed lets through after rst_n must find the front end out of
+# reset at its first rising spi_sck edge, half an spi_sck period after
+# spi_cs_n falls. armed lets it through only if spi_cs_n fell less than one
+# core period, the spi_cs_n bound above and the core skew before rst_n rose,
+# so rst_n gets the rest of the half period to the front end's reset pins.
+if {!$test} {
+    set spi_lead [expr {0.5 * 50.0}]
+    set spi_front_reset [get_pins {u_core.u_spi.edge_count*/RESET_B u_core.u_spi.shift*/RESET_B
+        u_core.u_spi.frame_read*/RESET_B u_core.u_spi.frame_addr*/RESET_B
+        u_core.u_spi.out_shift*/RESET_B u_core.u_spi.spi_miso*/RESET_B}]
+    set_max_delay [expr {$spi_lead - 2 * $core_period - 0.6}] -ignore_clock_latency \
+        -from [get_ports rst_n] -to $spi_front_reset
+}

@@ -101,7 +101,7 @@ reason = "In bist port B runs on core_clk while the link transmitter stays on li
 scheme = "other"
 from = ["rst_n", "u_core.u_spi.armed"]
 to = ["u_core.u_spi.*"]
-reason = "The SPI domain takes rst_n without a synchronizer, and its front end is also reset while spi_cs_n is high or armed, a core register, is low. At a release by rst_n the bit counter is below its command edge, so the held access and the request keep their values, and the acknowledge synchronizer sees 0 because the core is still in reset. armed rises only while spi_cs_n is high, which lasts at least one spi_sck period against the three core cycles that armed takes. If rst_n frees the front end in a frame that had already started, either the core leaves reset before armed sees spi_cs_n low and the frame is served whole, or armed falls, clears the front end again and the frame is ignored."
+reason = "The SPI domain takes rst_n without a synchronizer, and its front end is also reset while spi_cs_n is high or armed, a core register, is low. At a release by rst_n the bit counter is below its command edge, so the held access and the request keep their values, and the acknowledge synchronizer sees 0 because the core is still in reset. armed rises only while spi_cs_n is high, which lasts at least one spi_sck period against the three core cycles that armed takes. For a frame under way, armed keeps the spi_cs_n sample taken one core cycle before the core's reset synchronizer sees rst_n high. It lets the frame through only if spi_cs_n fell less than one core period, the spi_cs_n bound and the skew before rst_n rose, and rst_n is bounded to the front end's reset pins so that its release still comes before the frame's first rising spi_sck edge, half a period after spi_cs_n fell. The frame is then served whole. Otherwise armed falls a few core cycles after spi_cs_n and clears the front end again long before its command edge, and the frame is ignored."
 
 # chip reset
 [[crossing]]
