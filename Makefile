@@ -41,12 +41,16 @@ export NETLIST := $(BUILD)/synth/tcm_chip.v
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/procs.tcl
 
-.PHONY: all ci function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early equiv equiv-test clean FORCE
+.PHONY: all ci unit function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early equiv equiv-test clean FORCE
 
 all: place reports check-floorplan
 
 # the flow through global placement and its checks
-ci: function place reports check-floorplan check-floorplan-test early equiv equiv-test
+ci: function unit place reports check-floorplan check-floorplan-test early equiv equiv-test
+
+# unit benches of tests/unit
+unit:
+	$(MAKE) -C tests/unit BUILD=$(CURDIR)/build/unit
 
 # Content stamps: each holds the checksums of a stage's inputs and is
 # rewritten only when they change, so that a stage reruns on new content and

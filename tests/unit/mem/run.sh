@@ -24,7 +24,7 @@ done
 # The kit's Verilog cells route every input through nets that only their specify blocks drive,
 # which Verilator ignores, so its flops never load. The models come from the Liberty instead.
 cells=$out/kit_cells.v
-yosys -q -p "read_liberty -ignore_miss_func $liberty; select sg13g2_dfrbp_1 sg13g2_mux2_2 sg13g2_and2_1; write_verilog -noattr -selected $cells"
+yosys -q -p "read_liberty -ignore_miss_func $liberty; select sg13g2_dfrbp_1 sg13g2_mux2_1 sg13g2_mux2_2 sg13g2_and2_1; write_verilog -noattr -selected $cells"
 models=("$cells" "$here/sg13g2_slgcp_1.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 
@@ -43,7 +43,7 @@ lint() {
          > "$out/lint_$module.log" 2>&1; then
       echo "lint $module: clean"
     else
-      echo "lint $module: FAILED (build/mem/lint_$module.log)"
+      echo "lint $module: FAILED ($out/lint_$module.log)"
       failed=1
     fi
   done
@@ -54,7 +54,7 @@ build() {
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps \
     --top-module tb_mem -Mdir "$out/obj" -o Vtb_mem "$out/models.vlt" \
     "${rtl_files[@]}" "${models[@]}" "$here/mem_scoreboard.sv" "$here/enable_check.sv" "$here/pulse_check.sv" "$here/tb_mem.sv" \
-    > "$out/build.log" 2>&1 || { echo "build FAILED (build/mem/build.log)"; return 1; }
+    > "$out/build.log" 2>&1 || { echo "build FAILED ($out/build.log)"; return 1; }
 }
 
 tests=(bist_pass bist_stuck link_stopped soft_reset chip_reset "bist_pass +link_half_ps=4550 +link_offset_ps=777"
@@ -85,7 +85,7 @@ for run in "${tests[@]}"; do
     echo "$run: pass ($(grep -h '^FIGURE' "$out/$name.log" || true))"
     passed=$((passed + 1))
   else
-    echo "$run: FAILED (build/mem/$name.log)"
+    echo "$run: FAILED ($out/$name.log)"
     failed=$((failed + 1))
   fi
 done

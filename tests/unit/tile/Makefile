@@ -2,13 +2,12 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/tile
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 THREADS := 4
 
-TILE := $(addprefix $(ROOT)/rtl/, tcm_code_pkg.sv clock_gate.sv sram_sp_256x48.sv tcm_bmu.sv tcm_acs.sv \
+TILE := $(addprefix $(ROOT)/rtl/, tcm_code_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv sram_sp_256x48.sv tcm_bmu.sv tcm_acs.sv \
         tcm_traceback.sv tcm_reslice.sv tcm_pack.sv tcm_tile_ctrl.sv tcm_tile.sv)
 MODELS := $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-          $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
+          $(ROOT)/tests/unit/top/cell_models.sv
 VFLAGS := --binary --timing -DFUNCTIONAL --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
           --top-module tile_tb -j $(THREADS) --build-jobs $(THREADS)
 
@@ -19,7 +18,8 @@ run: $(BUILD)/w8/Vtile_tb $(BUILD)/w4/Vtile_tb $(BUILD)/vectors/rate3.exp
 	grep -q "^BENCH PASS" $(BUILD)/w8/run.log
 	grep -q "^BENCH PASS" $(BUILD)/w4/run.log
 
-$(BUILD)/w%/Vtile_tb: $(TILE) tile_tb.sv
+$(BUILD)/w%/Vtile_tb: $(TILE) $(MODELS) tile_tb.sv Makefile
+	@mkdir -p $(BUILD)
 	verilator $(VFLAGS) -GACS_WIDTH=$* -Mdir $(BUILD)/w$* $(TILE) $(MODELS) tile_tb.sv
 
 $(BUILD)/vectors/rate3.exp: make_vectors.py $(ROOT)/model/tcm_model.py

@@ -2,7 +2,7 @@
 # Builds and runs the unit benches of the top-level units under Verilator.
 set -u
 cd "$(dirname "$0")/../../.."
-build=build/top/unit
+build=${OUT_DIR:-build/top/unit}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram="+define+FUNCTIONAL $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 bench=tests/unit/top

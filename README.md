@@ -59,7 +59,8 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the RTL and bench, the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run |
+| `make ci` | the test command: function checks of the RTL and bench, the unit benches, the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run |
+| `make unit` | the unit benches in tests/unit of the memories with their clocks and resets, of the top-level units and of the decoder tile at ACS_WIDTH 8 and 4, about two minutes on four threads |
 | `make model` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
 | `make signoff` | the whole chip from a clean checkout to GDS, then `signoff run signoff/tcm_chip.toml` and the project's own checks (clocks, clock-buffer IR drop, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
