@@ -76,9 +76,9 @@ reason = "LENGTH and RATE take writes only while CTRL.SOFT_RESET is set, and eac
 [[crossing]]
 scheme = "static"
 modes = ["func"]
-from = ["u_core.u_reorder.u_ram.b_macro_bist_*", "u_core.u_reorder.u_ram.b_dout"]
-to = ["u_core.u_reorder.u_ram.u_macro", "u_core.u_reorder.u_ram.bist_fail", "u_core.u_reorder.u_ram.u_b_macro_gate.*", "u_core.u_reorder.u_ram.b_read_pending"]
-reason = "In func port B runs on link_clk, its BIST bundle registers stay steady and B_BIST_EN is 0, so the macro ignores the BIST pins, the BIST terms of port B's clock gate and read flag stay 0, and the port B term of the fail flag is masked by the BIST enable register at 0. In a BIST run they move only after the mux has put port B on core_clk, which the bist mode times."
+from = ["u_core.u_reorder.u_ram.b_macro_bist_*"]
+to = ["u_core.u_reorder.u_ram.u_macro"]
+reason = "In func port B runs on link_clk, its BIST bundle registers stay steady and B_BIST_EN is 0, so the macro ignores the BIST pins. The BIST terms of port B's clock gate and read flag and the port B term of the fail flag are held by func's constants on the BIST enables, so no crossing reaches them. In a BIST run the bundle moves only after the mux has put port B on core_clk, which the bist mode times."
 
 # port B read registers in func
 [[crossing]]
@@ -93,8 +93,8 @@ reason = "The port B read registers run on link_clk but take the wrapper's core-
 scheme = "other"
 modes = ["bist"]
 from = ["u_core.u_link_tx.rd_men", "u_core.u_link_tx.rd_addr", "u_core.u_reorder.u_ram.b_dout"]
-to = ["u_core.u_reorder.u_ram.u_macro", "u_core.u_reorder.u_ram.u_b_macro_gate.*", "u_core.u_reorder.u_ram.b_read_pending", "u_core.u_link_tx.word"]
-reason = "In bist port B runs on core_clk while the link transmitter stays on link_clk. BIST holds the datapath in soft reset for its whole run, so rd_men and rd_addr stay 0, port B's clock gate and read flag follow BIST alone and word never loads, and the macro also ignores B_MEN, B_REN and B_ADDR while B_BIST_EN is 1."
+to = ["u_core.u_reorder.u_ram.u_macro", "u_core.u_link_tx.word"]
+reason = "In bist port B runs on core_clk while the link transmitter stays on link_clk. BIST holds the datapath in soft reset for its whole run, so rd_men and rd_addr stay 0 and word never loads, and the macro also ignores B_MEN, B_REN and B_ADDR while B_BIST_EN is 1. Port B's clock gate and read flag follow BIST alone: bist's constant on B_BIST_EN masks rd_men there, so no crossing reaches them."
 
 # SPI front-end resets
 [[crossing]]
