@@ -195,7 +195,9 @@ if {!$test} {
 # spi_cs_n falls. armed lets it through only if spi_cs_n fell less than one
 # core period, the spi_cs_n bound above and the core skew before rst_n rose,
 # so rst_n gets the rest of the half period to the front end's reset pins.
-if {!$test} {
+# The bound holds the tree's skew in its budget, so it applies behind the
+# tree, where every stage from the clock tree on and sign-off time it.
+if {!$test && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set spi_lead [expr {0.5 * 50.0}]
     set spi_front_reset [get_pins {u_core.u_spi.edge_count*/RESET_B u_core.u_spi.shift*/RESET_B
         u_core.u_spi.frame_read*/RESET_B u_core.u_spi.frame_addr*/RESET_B
