@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it,
 working concrete cases through it. This table keeps each fault that they
 could show, with its severity, the fix now in the design and the test or run
 that covers it. Entries 1 to 13 come from the review of the plan. Entries 14
-to 17 come from a second reading of the plan and the requirements.
+to 17 come from a second reading of the plan and the requirements, 18 and 19
+from the review of the first complete sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,122 @@ to 17 come from a second reading of the plan and the requirements.
        side sends ceil(N b / 8) bytes with zeros in the last byte's unused
        bits, and lengths that are not multiples of four are defined.
      - bench run ``test=length`` with the boundary and odd-length cases
+   * - 18
+     - A frame whose spi_cs_n falls just before rst_n rises can be let
+       through by armed, which decides one core cycle ahead of the core's
+       reset synchronizer. If rst_n then reaches the SPI front end after
+       the frame's first rising spi_sck edge, the frame is served one bit
+       late. The margin had been found by reasoning, and no timed path held
+       it.
+     - medium
+     - rst_n is bounded to the front end's reset pins by the half spi_sck
+       period less one core period, the spi_cs_n bound and the skew
+       (9.85 ns). The host waits half a period between spi_cs_n falling and
+       the first rising edge.
+     - sign-off timing of that bound in func; on the last routed layout
+       5.83 ns of slack at the slow corner and 8.27 ns at the fast one
+   * - 19
+     - The unit benches ran outside CI, and two of them had fallen behind
+       the frozen RTL (the memory bench lacked the library mux of the reset
+       stage, the tile bench the unit reset stages), so they failed unseen.
+     - medium
+     - ``make unit`` runs every unit bench in about two minutes, and
+       ``make ci`` runs it.
+     - ``make ci``; each bench seen to fail once on a broken expectation
+
+Floorplan of the 52% outline
+----------------------------
+
+The floorplan of the 1,620 um core (doc/spec.rst, Floorplan, Area and
+Regions) was reviewed once, from the requirements and the specification
+alone, before the layout that signs it off. Run s10 is that layout (flow of
+commit 872c47f and earlier, build/flow), taken to sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Only Metal5, which runs east-west, passes over an SRAM, so every net
+       between a tile's ACS band and its symbol band must use a gap of the
+       inner strip (60 um gap, 20 um west margin) or, in tile 1, a 17.9 um
+       corridor under the keep-out; about 270 usable tracks against the
+       450 crossing nets counted in run s9.
+     - high
+     - The tile's own gates join the band where most of their connections
+       are, which took the worst crossing net (0.46 pF) out, and tile 0's
+       bands meet round the inner strip's east end.
+     - run s10 global route: 0 edges over capacity, 406 tracks over the
+       adjusted capacity (4,317 in run s9)
+   * - F2
+     - 2,340.3 um squared is 5,477,004 um2, over the die-area target of
+       5,477,000 um2.
+     - high
+     - Core side 1,620.2 um, die 2,340.2 um square, 5,476,536 um2.
+     - sign-off goal die_area_um2, run s10
+   * - F3
+     - The rows fill 427 x 3.78 = 1,614.06 um of the core, so run s9's cells
+       alone read 52.4% of the row area, and the ACS bands lost 0.1 um
+       although the text said they kept their height.
+     - medium
+     - The specification states the row area and the utilization basis, and
+       the ACS band's 250.69 um (250.81 in run s9).
+     - make check-utilization on run s10
+   * - F4
+     - Tile 1's ACS band loses 23 um of width to the keep-out, so it stays
+       the densest band (about 69%) while tile 0's falls to about 55%.
+     - medium
+     - Kept: the keep-out may not move. Tile 1's band keeps its full height.
+     - run s10 placement densities and sign-off timing
+   * - F5
+     - One TopMetal1 pitch doubles the strap spacing over the ACS bands,
+       and the rail part of the drop grows with the square of the spacing.
+     - medium
+     - Kept the single pitch and read the drop.
+     - sign-off IR drop of run s10 and make ir-maps at 1.25 times virus
+       power
+   * - F6
+     - Four of the six core supply pairs sit in the south half; tile 1 has
+       two, both in the west half of the north side.
+     - low
+     - Kept: the pad ring may not change. The drop is read per rail.
+     - sign-off IR drop of run s10
+   * - F7
+     - The input and output link pads spread along their sides, up to 700
+       um from the receiver's and the transmitter's regions, and three
+       output pads stand beside the keep-out.
+     - low
+     - Kept: the pad ring may not change. The link ports' timing and the
+       port register spread are checked.
+     - sign-off port budgets and skew, make check-clocks, run s10
+   * - F8
+     - core_clk and rst_n stand under tile 0's outer strip, and the SPI
+       pads 280 to 640 um west of the SPI region.
+     - low
+     - Kept: the pad ring may not change.
+     - sign-off timing of the SPI and reset paths, run s10
+   * - F9
+     - The figure of 1,980 um between the corner cells left out the bond
+       pads and the seal ring; it is 1,700.2 um.
+     - low
+     - Corrected; 16 pads of 80 um still fit.
+     - the specification, Area
+   * - F10
+     - The east side drives ten outputs with two IOVDD and two IOVSS pads,
+       and no simultaneous-switching figure is given.
+     - low
+     - Not changed (pad ring fixed); listed for integration.
+     - not run
+   * - F11
+     - The keep-out on the site and row grid is 350.4 x 351.5 um, the
+       channel leaves 3 um unassigned, and the halo total did not
+       reproduce from the table.
+     - low
+     - The specification gives the grid figures and the measured area.
+     - make check-floorplan (keep-out blockage and its layers)
+

@@ -1,0 +1,78 @@
+The 52% outline
+===============
+
+The runs of 24 December, 14:10 to 16:00 UTC, moved the chip from the 1,650
+um core of run s9 to the outline that 52% utilization gives (a 1,620.2 um
+core, a 2,340.2 um die). All were made with 8 threads. Timing is the flow's
+own, func at the slow corner with the extraction scaled as sign-off does,
+unless noted.
+
+Floorplan
+---------
+
+The outline took its height from the symbol bands (95 to 85 um) and the
+channel (220 to 210 um), and its width from the outer decision strips, whose
+gap shrank to the two halos (60 to 20 um) so that tile 1's outer strip clears
+the keep-out. The ACS bands kept 250.7 um. Tile 0's two bands and tile 1's
+symbol band run on east of the strips into the block that run s9 left to
+fill, and the top-level units got exclusive regions by data flow (doc/spec.rst,
+Regions).
+
+The first layout of that floorplan (run A, commit fc17b9f) read -3.641 ns at
+placement and -1.505 ns after global route, with 29 gcell edges over
+capacity. Two causes showed in its paths:
+
+* The reset controller had been fenced into the south-east corner with the
+  SPI slave. The core reset then reached the tiles' reset stages through 40
+  buffers (5.5 ns)::
+
+      u_core.u_rst.u_core_rst.u_sync.u_stage2/Q ... 40 buffers ...
+      u_core.u_tile0.u_decbank2.u_local_rst.u_stage2/RESET_B   recovery +0.639
+
+* The tile's own gates, outside its units, had all gone to the symbol band.
+  Those between traceback registers crossed the inner decision strip twice,
+  and global routing took them round the strip::
+
+      u_core.u_tile1.u_traceback.state[5] -> u_core.u_tile1._1058_ (symbol band)
+      rebuffer4781/X   0.464 pF  2.908 ns slew  1.814 ns
+      -> u_core.u_tile1.u_traceback.step_x[1]/D            setup -1.322
+
+  Such a net goes round the strip by whichever passage is least crowded in
+  that round, so its delay moved by a nanosecond or more between repair
+  rounds. This is the swing of global-route readings that run s9 and the
+  band-fence runs had shown.
+
+The fix (commit 7354af1) puts each of the tile's own gates in the band that
+holds most of the cells it connects to, and leaves reset and clock control
+unfenced, so that the placer puts the synchronizers near the middle of their
+loads.
+
+Power grid
+----------
+
+Run s9 had TopMetal1 straps at half pitch over the ACS bands. With the new
+floorplan, the same grid (run B) ended global route with 85 gcell edges over
+capacity and 2,009 tracks over the adjusted capacity, against 29 edges and
+1,476 tracks with one pitch everywhere (run A, otherwise the same), so the
+mesh now has one pitch. The drop is read below.
+
+Global route, round by round
+----------------------------
+
+==========  ======================================  ==============================  ==============  ==============
+run         change                                  setup by round (ns)             over capacity   adjusted
+                                                                                    (edges)         overflow
+==========  ======================================  ==============================  ==============  ==============
+s9          1,650 um core                           -1.609, -0.240, +0.076, -0.111  0               4,317 / 3,711
+A           52% outline, top fences with reset      ..., -0.617, -1.423, -1.505     29              1,932 / 1,476
+B           as A, half-pitch straps over ACS bands  +0.023 at the end               85              2,368 / 2,009
+B2          tile gates by band, no top fences       -0.165, -1.528, -0.244, +0.152  0               1,039 / 1,106
+A2          tile gates by band, top fences          -0.988, +0.005, +0.005          0               407 / 407
+s10         as A2, core side 1,620.2 um             -0.713, +0.083, +0.079          0               436 / 406
+==========  ======================================  ==============================  ==============  ==============
+
+The adjusted overflow is given at the first and at the last global route.
+The first round is before any repair at global route. With the tile gates in
+their bands and the top-level units fenced, the rounds after the first agree
+within a few picoseconds, and the round after the antenna repair no longer
+moves.
