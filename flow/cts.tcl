@@ -80,6 +80,21 @@ puts "link_out_clk: forwarded from net [[$forward_pin getNet] getName]"
 set link_mux_out [[[$block findInst u_core.u_rst.u_link_clk_mux.u_mux] findITerm X] getNet]
 insert_buffer -net [get_nets [$link_mux_out getName]] -buffer_cell sg13g2_buf_2 \
     -buffer_name link_tree_delay -net_name link_tree_delay_net
+
+# On the 52% outline the core tree reaches tile 1 about 2.57 ns after the
+# pad, and the branches that join core_clk in test modes come in early: the
+# SPI registers behind their test mux in shift (1.87 ns, skew 0.70 ns) and
+# the port B registers behind the port B mux in bist (1.91 ns, skew 0.66
+# ns). Two buffers after each mux lengthen those branches. In function they
+# carry spi_clk and the port B clock, whose registers the SPI and link
+# budgets time from their own arrival.
+foreach {mux name} {u_core.u_rst.u_spi_clk_mux.u_mux spi_tree_delay u_core.u_reorder.u_portb_mux.u_output portb_tree_delay} {
+    foreach stage {0 1} {
+        set output [[[$block findInst $mux] findITerm X] getNet]
+        insert_buffer -net [get_nets [$output getName]] -buffer_cell sg13g2_buf_2 \
+            -buffer_name ${name}_$stage -net_name ${name}_net_$stage
+    }
+}
 read_modes {func bist shift}
 estimate_parasitics -placement
 
