@@ -54,7 +54,9 @@
   "bench": {
     "top": "tcm_chip_tb",
     "files": [
+      "tb/bench_stream_pkg.sv",
       "tb/models/sram_port_check.sv",
+      "tb/models/symbol_buffer_check.sv",
       "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv",
       "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
       "tb/link_source.sv",

@@ -36,7 +36,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_port_check.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_port_check.sv", "tb/models/symbol_buffer_check.sv"]
 
 # the pad ring's corner cells and bond pads, which the RTL does not hold
 [[macro]]
