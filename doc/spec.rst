@@ -239,6 +239,41 @@ the tie rules. Every block but the last sends 22b bytes (176 steps of b bits).
 After L channel symbols have been accepted, link_in_ready stays low until the
 host starts a new stream with the datapath soft reset.
 
+Symbol buffers
+~~~~~~~~~~~~~~
+
+A tile loads a block into whichever of its two symbol buffers is free, while
+it decodes the block in the other. Each word holds one step at the block's
+local address:
+
+=======  ==================================================
+bits     content
+=======  ==================================================
+9:0      coordinate 0, I in bits 4:0 and Q in bits 9:5
+39:10    coordinates 1 to 3, in the same form
+43:40    erased flags, bit 40 + k for coordinate k
+44       1 in every word of block 0
+46:45    k mod 4 for block k, the block's reorder slot
+47       0
+=======  ==================================================
+
+An erased coordinate has its flag set and I and Q at 0. In a partial last
+step with r = L mod 4 real channel symbols, coordinates r to 3 are erased,
+so its flags read 1110, 1100 or 1000 for r = 1, 2 or 3. A padding step has
+all four flags set, and every other step has none.
+
+A block is loaded only if it holds an output step, so no block after block K
+is loaded, and address 32 of every loaded block holds a step of the stream.
+A stream of 176 steps or fewer, however short, loads block 0 alone.
+
+Between two loads a buffer is read in two passes and at no other time. The
+add-compare-select pass reads every address once, in ascending order, from
+the block's first address (0, or 32 in block 0) up to 255. The reslicer then
+reads addresses 207 down to 32, one for each output step of the traceback.
+Nothing is read after address 255 of the first pass until the reslicer reads
+address 207. A soft reset can cut either pass short, and the buffer is then
+loaded again before its next read.
+
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
@@ -465,8 +500,13 @@ After rst_n rises the SPI front end stays in reset until spi_cs_n has been
 high, so a frame that the reset cut is ignored. The core domain follows
 spi_cs_n through a synchronizer during rst_n too, so a frame whose spi_cs_n
 falls as rst_n rises or later is served, the first access after the reset. A
-frame whose spi_cs_n fell 25 ns (half an spi_sck period) or more before rst_n
-rose is ignored. In between, the frame is either served whole or ignored.
+frame whose spi_cs_n fell 16 ns or more before rst_n rose is ignored, because
+the synchronizer has then seen spi_cs_n low a core cycle before the core
+leaves reset (one core period, the 7.27 ns bound of spi_cs_n to the
+synchronizer and 0.6 ns of skew). In between, the frame is either ignored or
+served whole. A frame that is served is released by rst_n within 9.85 ns,
+before its first rising spi_sck edge, provided that the host raises spi_sck
+no earlier than half a period (25 ns) after spi_cs_n falls.
 
 The minimum lengths follow from what each reset must clear:
 
@@ -692,33 +732,40 @@ Area
 ~~~~
 
 The core is sized for 52% utilization of what the SRAMs, their 10 um halos
-and the keep-out leave. The cell area is an estimate until synthesis and
-placement measure it.
+and the keep-out leave, from the cell area of the frozen RTL's first complete
+route.
 
-===============================================  ==============
-item                                             area (um2)
-===============================================  ==============
-standard cells after placement (estimate)        750,000
-hold delay cells at the SRAM inputs              50,000
-cells at 52% utilization                         1,538,000
-12 single-port macros, 596.48 x 118.78 um        850,200
-reorder macro, 702.83 x 136.97 um                96,300
-10 um halos of the 13 macros                     193,700
-keep-out, 350 x 350 um                           122,500
-core                                             about 2,800,000
-===============================================  ==============
+=================================================  ==============
+item                                               area (um2)
+=================================================  ==============
+standard cells, routed (run s9, fill left out)     719,771
+cells at 52% utilization                           1,384,175
+13 SRAMs, their halos inside the core, keep-out    1,241,332
+core at 52%                                        2,625,507
+=================================================  ==============
 
-That is a core of about 1,680 um square. Each side of the die adds the 40 um
-gap to the pads, the 180 um pad cells, the 70 um bond pads outside them and
-the seal ring, 360 um a side with the 70 um that the layout settings allow
-for the seal ring, so the die comes to about 2,400 um. (The pads and bond
-pads alone, 250 um a side, would give 2,180 um.) The 16 pads of a side (80 um
-each) take 1,280 um of the 1,760 um row between the corner cells, so the die
-is set by the core and not by the pads.
+The SRAMs take 946,500 um2 and the keep-out 122,500 um2. The halos add what
+lies inside the core, since the outer strips stand on the core's edge.
 
-The outline is fixed at RTL freeze from the measured cell area, and the
-tiles then run at a higher local density than the top-level regions. The
-figures below are drawn for a 1,650 um core.
+That is a square core of 1,620.3 um. Each side of the die adds the 40 um gap
+to the pads, the 180 um pad cells, the 70 um bond pads outside them and the
+70 um that the layout settings allow for the seal ring, 360 um a side, which
+gives a die of 2,340.3 um and 5,477,004 um2, just over the die-area target
+of 5,477,000 um2. The layout therefore sets the core side to 1,620.2 um, a
+die of 2,340.2 um square and 5,476,536 um2. The rows fill 1,614.06 um of the
+core's height (427 rows of 3.78 um from the core's south edge) and 1,620.0
+um of its width (3,375 sites of 0.48 um), 2,614,777 um2. The 16 pads of a
+side (80 um each) take 1,280 um of the 1,700.2 um between the corner cells,
+so the die is set by the core and not by the pads.
+
+The utilization check divides the cell area (fill, decap and pad cells left
+out) by the row area less the SRAMs, their halos and the keep-out, and holds
+the final layout to 52% with an allowance of one and a half points (about
+20,000 um2). The 52% rests on run s9, whose cell area includes that run's
+repair buffers and 857 hold cells (9,448 um2). A new layout repairs and fixes
+hold on paths of other lengths, so its cell area differs by that much
+without any change of the RTL. On the rows of the new core, which stop 6.1
+um short of its north edge, run s9's cells alone would read 52.4%.
 
 RTL freeze
 ~~~~~~~~~~
@@ -727,14 +774,10 @@ The RTL is frozen at commit c89ae8b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 The first complete route of the frozen RTL (run s9, flow of commit 0244fc5)
-has 719,771 um2 of standard cells (fill left out), which is 48.9% of the
-1,471,368 um2 that a 1,650 um core leaves beside the SRAMs, their halos and
-the keep-out. At 52% the cells need 1,384,175 um2. With the 1,241,332 um2 of
-SRAMs, halos and keep-out unchanged, that gives a square core of 1,620 um, a
-die of 1,620 + 2 x 360 = 2,340 um and a die area of 5,477,000 um2. Note that
-on a 1,620 um core the tile strips (1,293 um) and the keep-out (350 um) no
-longer fit side by side, so that outline needs a narrower strip or a
-smaller keep-out. Until it is fixed, the layout keeps the 1,650 um core.
+has 719,771 um2 of standard cells (fill left out), 48.9% of the 1,471,368
+um2 that its 1,650 um core left beside the SRAMs, their halos and the
+keep-out. The outline above follows from that figure, and the die-area
+target of 5,477,000 um2 in the specification's limits is this outline.
 
 Regions
 ~~~~~~~
@@ -742,74 +785,103 @@ Regions
 .. code-block:: text
 
       north: test pads, core supply pairs in the west half only
-     +------------------------------------------+---------+--------+
-     | tile 1  dec0 | dec1      pins south      | top     | keep-  |
-     |         ACS array, metrics, traceback    | logic   | out    |
-     |         dec2 | dec3      pins north      |         +--------+
-     |         control, reslicer, packer        |                  |
-     |         sym0 | sym1      pins north      |                  |
-     +------------------------------------------+------------------+
-     | centre channel: input FIFO, splitter    reorder SRAM, link tx | east pads
-     +------------------------------------------+------------------+
-     | tile 0  sym0 | sym1      pins south      | SPI, registers,  |
-     |         control, reslicer, packer        | BIST, reset and  |
-     |         dec2 | dec3      pins south      | clock control    |
-     |         ACS array, metrics, traceback    |                  |
-     |         dec0 | dec1      pins north      |                  |
-     +------------------------------------------+------------------+
+     +------------------------------------------+------+---------+
+     | tile 1  dec0 | dec1      pins south      |      | keep-   |
+     |         ACS array, metrics, traceback    |      | out     |
+     |         dec2 | dec3      pins north      |   free area    |
+     |         control, reslicer, packer    ->  (symbol band east)|
+     |         sym0 | sym1      pins north      |                |
+     +---------------------+--------+-----------+----------------+
+     | link rx, input FIFO | BIST   |     reorder SRAM           | east pads
+     | splitter            |        | reorder band, link tx      |
+     +---------------------+--------+-----------+----------------+
+     | tile 0  sym0 | sym1      pins south      | reorder, link tx|
+     |         control, reslicer, packer    ->  (symbol band east)|
+     |         dec2 | dec3      pins south      |   passage      |
+     |         ACS array, metrics, traceback -> (ACS band east)  |
+     |         dec0 | dec1      pins north      | SPI, registers,|
+     |                                          | reset, clocks  |
+     +------------------------------------------+----------------+
       south: core_clk, rst_n, SPI, irq, core supply pairs
 
-============================================  ==================================
-region (core coordinates in um, origin        contents
-south-west, 1,650 um core)
-============================================  ==================================
-keep-out, x 1,300 to 1,650, y 1,300 to 1,650  blockage on every layer, only the
-                                              core ring passes
-tile 0, x 0 to 1,293, y 0 to 715              three SRAM strips of two macros,
-                                              the ACS band and the symbol band
-centre channel, y 715 to 935                  input FIFO and splitter at the
-                                              west end, reorder SRAM and link
-                                              transmitter at the east end
-tile 1, x 0 to 1,293, y 935 to 1,650          tile 0 mirrored about the channel
-east block, x 1,293 to 1,650, y 0 to 715      SPI slave, register file, BIST
-                                              controller, reset and clock
-                                              control
-north-east, below and beside the keep-out     overflow for top-level logic
-============================================  ==================================
+The table gives the placement regions, in core coordinates (origin at the
+south-west corner of the rows). Every region is exclusive: the cells of its
+units stay inside it and other cells stay out.
+
+==================  ==================================  ==========================
+region              x and y (um)                        contents
+==================  ==================================  ==========================
+keep-out            1,269.6 to 1,620.0, 1,262.5 up      blockage on every layer,
+                                                        only the core ring passes
+u_tile0_acs         20 to 1,610, 118.8 to 369.5         ACS array, subset metrics,
+                                                        decision-bank wrappers,
+                                                        traceback
+u_tile0_symbol      20 to 1,610, 488.3 to 573.3         tile control, reslicer,
+                                                        packer, symbol-buffer
+                                                        wrappers, tile registers
+u_top_west          20 to 700, 702.0 to 912.0           link receiver, input FIFO,
+                                                        splitter
+u_top_bist          700 to 897.2, 752.0 to 912.0        BIST controller
+u_top_east          897.2 to 1,610, 702.0 to 752.0      reorder buffer, link
+                    and 1,303.0 to 1,610, 573.3 to 702  transmitter
+u_top_control       1,253.0 to 1,610, 0 to 118.8        SPI slave, registers,
+                                                        reset synchronizers
+u_tile1_symbol      20 to 1,610, 1,040.8 to 1,125.8     as in tile 0
+u_tile1_acs         20 to 1,269.6, 1,244.6 to 1,495.3   as in tile 0
+==================  ==================================  ==========================
+
+The clock muxes belong to no region, so that each can sit where its tree
+starts, and neither do the clock buffers, the repair buffers that land
+between regions, and the few top-level cells of u_core itself. They use the
+strips' gaps, the west margin, the passage east of tile 0's inner strip and
+the free area under the keep-out.
 
 A tile stacks, from its outer edge toward the channel, decision banks 0 and 1
 with pins facing inward, the ACS band, decision banks 2 and 3 with pins facing
 the ACS band, the symbol band, and the symbol buffers with pins facing the
-symbol band. A tile is (1,650 - 220) / 2 = 715 um high. The symbol band is
-95 um, so the ACS band gets what the three strips, the symbol band and the
-10 um halo at the channel leave, 715 - 3 x 118.78 - 95 - 10 = 253.7 um between
-macro edges (250.8 um once the strips sit on the row grid).
+symbol band. A tile is (1,614.06 - 210) / 2 = 702.03 um high. The symbol
+band is 85 um, so the ACS band gets what the three strips, the symbol band
+and the 10 um halo at the channel leave, 702.03 - 3 x 118.78 - 85 - 10 =
+250.69 um between macro edges (250.81 um in run s9). The keep-out starts on
+the site and row grid at x 1,269.6 and y 1,262.52, so it is 350.4 x 351.5
+um. The channel holds the 50 um cell band and the reorder SRAM with its
+halos (157 um), and 3 um are left above the SRAM's halo.
 
 Each band has a placement fence of its own. The ACS band holds the ACS array,
 the subset metrics that feed it, the decision-bank wrappers, whose macros face
 it, and the traceback, which reads all four banks. The symbol band holds the
 tile control, the reslicer, the packer, the symbol-buffer wrappers and the
 tile's own registers. That puts about three quarters of a tile's cells in the
-ACS band, which is why the symbol band is narrower than the 110 um first
-drawn.
-With one fence over the whole tile, the placer spread ACS cells and their
-clock-gate enables over the inner decision strip, and global routing then took
-those nets round the strip (setup -1.4 ns at an ACS clock gate, in the run
-recorded in runs/2026-12-24_band_fences.rst).
+ACS band. With one fence over the whole tile, the placer spread ACS cells and
+their clock-gate enables over the inner decision strip, and global routing
+then took those nets round the strip (setup -1.4 ns at an ACS clock gate, in
+the run recorded in runs/2026-12-24_band_fences.rst).
 
-A strip is 30 + 2 x 596.48 + 60 + 10 = 1,293 um wide. The two macros of a
-strip leave a 60 um vertical channel between them, and a 20 um passage runs
-between the west macro's halo and the core edge. Every net between the two
-bands of a tile goes through one of these or round the strip's east end,
-since signals do not pass over the macros. With a 40 um channel and no
-passage, global routing left 82 gcell edges over capacity there (same run
-record).
+The outline took 30 um from the height of the 1,650 um core of run s9 and 30
+um from its width (34 um of row height, since the rows of the old core
+reached 1,648.08 um). The height came from the symbol bands (95 to 85 um, each
+at 55% cell density in run s9) and the channel (220 to 210 um, with the
+reorder macro's cell band from 60 to 50 um), and not from the ACS bands,
+which were the densest (66 and 70%) and most congested part of the chip. The
+width came from the outer strips. Their pins face the ACS band and no net
+crosses them, so the gap between their macros is only the two halos (20 um),
+which brings them to 30 + 2 x 596.48 + 20 + 10 = 1,253 um, clear of the
+keep-out at 1,269.6 um. The inner and symbol strips keep 1,293 um, with a 60
+um gap between their macros and a 20 um passage between the west macro's
+halo and the fence edge, and tile 1's inner strip ends below the keep-out.
+In run s9 the gcells over capacity were at these passages of the inner strips
+(about 450 nets a tile cross them). The east block that run s9 left mostly to
+fill (15% cell density) now carries tile 0's bands east of the strips, so
+that tile 0's ACS band has 1,590 um of width instead of 1,273, and both bands
+of tile 0 meet round the inner strip's east end, a third passage. Tile 1's
+ACS band cannot grow east, because the keep-out covers that part of it.
 
-The centre channel is 220 um high. The reorder SRAM with its halos takes
-157 um of it, and its pins face a 60 um cell band that holds its registers,
-their hold cells and the link transmitter. The input FIFO and the splitter
-sit at the channel's west end, next to the input link pads and between the
-symbol strips of the two tiles.
+The centre channel is 210 um high. The reorder SRAM with its halos takes
+157 um of it, and its pins face a 50 um cell band that holds its registers,
+their hold cells and the link transmitter, which continue into the block east
+of tile 0's symbol strip. The input link's units sit at the channel's west
+end, next to the input link pads and between the symbol strips of the two
+tiles.
 
 Macros are placed R0 or MX only. R0 puts a macro's pins on its south edge
 and MX on its north edge.
@@ -823,25 +895,22 @@ symbuf0, 1         R0            MX
 reorder u_ram      R0 (channel)
 =================  ============  ============
 
-Placement regions keep each tile's logic inside its two bands, and the
-top-level logic in the channel, the east block and the space by the keep-out.
-
 Power grid
 ----------
 
 The grid is a core ring on TopMetal1 and TopMetal2 and a mesh of TopMetal1
 straps (vertical, the kit's preferred direction) and TopMetal2 straps
-(horizontal). The Metal1 rails of the standard cells reach the TopMetal1
-straps through via stacks. Over the ACS bands the TopMetal1 straps are at half
-the pitch used elsewhere, because the ACS arrays draw most of the current in a
-small area and their clock buffers crowd the same spot. Every added strap
-takes tracks from the signal routes beneath through its via stacks, so the
-half pitch is kept to the ACS bands. Horizontal Metal5 straps cross each SRAM
-strip and connect to the macros' Metal4 supply pins, and the TopMetal1 straps
-above them connect to the Metal5 straps. The layout settings start from 5 um
-straps at a 75.6 um pitch on both top metals (37.8 um for TopMetal1 over the
-ACS bands) and 2 um Metal5 straps at a 12 um pitch. The IR-drop run sets the
-final values.
+(horizontal), 5 um wide at a 75.6 um pitch on both. The Metal1 rails of the
+standard cells reach the TopMetal1 straps through via stacks. Horizontal
+Metal5 straps, 2 um at a 12 um pitch, cross each SRAM strip and connect to
+the macros' Metal4 supply pins, and the TopMetal1 straps above them connect
+to the Metal5 straps.
+
+Run s9 had the TopMetal1 straps at half the pitch over the ACS bands, where
+the ACS arrays draw most of the current, and read 0.30% of drop on VDD
+against the 1.6% limit at virus power. Each strap's via stacks take Metal2 to
+Metal5 tracks from the densest wiring of the chip, so the mesh now has one
+pitch everywhere, which the IR-drop run of the final layout confirms.
 
 The six core supply pairs feed the ring: two on the south side, two on the
 north side in its west half, one on the west side and one on the east side,
