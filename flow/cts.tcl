@@ -89,10 +89,10 @@ insert_buffer -net [get_nets [$link_mux_out getName]] -buffer_cell sg13g2_buf_2 
 # carry spi_clk and the port B clock, whose registers the SPI and link
 # budgets time from their own arrival.
 foreach {mux name} {u_core.u_rst.u_spi_clk_mux.u_mux spi_tree_delay u_core.u_reorder.u_portb_mux.u_output portb_tree_delay} {
-    foreach stage {0 1} {
+    foreach count {0 1} {
         set output [[[$block findInst $mux] findITerm X] getNet]
         insert_buffer -net [get_nets [$output getName]] -buffer_cell sg13g2_buf_2 \
-            -buffer_name ${name}_$stage -net_name ${name}_net_$stage
+            -buffer_name ${name}_$count -net_name ${name}_net_$count
     }
 }
 read_modes {func bist shift}
