@@ -43,10 +43,15 @@ set hold_pins {}
 # costs about a minute, most of it in the router's first passes, and on the
 # first routed run two rounds took setup from -0.511 to -0.030 ns.
 set rounds 4
+# A round starts while either slack is below the margin that its repairs
+# keep, because the flow's extraction reads a few picoseconds apart from
+# sign-off's.
+set setup_margin 0.02
+set hold_margin 0.03
 set changed_total 0
 set rerouted_total 0
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !($round == 1 && [llength $hold_pins])} break
+    if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0 && !($round == 1 && [llength $hold_pins])} break
     puts [format "eco round %d: setup %.3f hold %.3f, %d electrical misses" $round $setup $hold $electrical]
 
     # Cells as they stand, so that only new and changed ones move and only
@@ -59,8 +64,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     if {$electrical > 0} { repair_design }
-    if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -skip_cell_moves }
-    repair_timing -hold -hold_margin 0.03 -skip_cell_moves
+    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_cell_moves }
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
     if {$round == 1} {
         foreach pin $hold_pins {
             insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
