@@ -120,3 +120,33 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 31,954 cells / 719,771 um2 (48.9%)
      - 2026-12-24_first_signoff.rst
+   * - 2026-12-24 14:35
+     - c89ae8b (flow fc17b9f), run A
+     - global route, 52% outline, first floorplan
+     - -1.505
+     - -12.8 (slow, stage report)
+     - +0.076
+     - 29 edges, 1,476 tracks adjusted
+     - not routed
+     - 677,700 um2 placed (49.3%)
+     - 2026-12-24_outline_52.rst
+   * - 2026-12-24 14:50
+     - c89ae8b (flow 26a0938), run A2
+     - global route, tile gates by band, reset unfenced
+     - +0.005
+     - 0.0
+     - +0.069
+     - 0, 407 tracks adjusted
+     - not routed
+     - not recorded
+     - 2026-12-24_outline_52.rst
+   * - 2026-12-24 15:20
+     - c89ae8b (flow c12228d), run s10
+     - whole sign-off: SIGNOFF FAIL (crossings entries stale, rebuilt views missing, record), mutants open; own clock check 0.619 ns skew
+     - +0.094 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 42,298 placed / 719,426 um2
+     - 2026-12-24_outline_52.rst
