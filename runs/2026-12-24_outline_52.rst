@@ -76,3 +76,43 @@ The first round is before any repair at global route. With the tile gates in
 their bands and the top-level units fenced, the rounds after the first agree
 within a few picoseconds, and the round after the antenna repair no longer
 moves.
+
+Sign-off of run s10
+-------------------
+
+Run s10 (flow of commit c12228d) was taken to a whole sign-off in build/flow.
+Slack, bench, gatesim, equivalence, power, IR drop, DRC and LVS passed, and
+three items failed:
+
+* crossings, 18 of 20. Two entries of the port B BIST crossings named
+  targets that this netlist no longer crosses::
+
+      fail static/u_core.u_reorder.u_ram.b_macro_bist_*: u_core.u_reorder.u_ram.b_dout,
+        u_core.u_reorder.u_ram.bist_fail, u_core.u_reorder.u_ram.u_b_macro_gate.*,
+        u_core.u_reorder.u_ram.b_read_pending: matches no crossing that an earlier entry has not taken
+
+  In run s9 a repair buffer stood between the BIST enable registers and the
+  macro's B_BIST_EN pin; here the enable's net reaches the pin and the read
+  flag's logic together, so the modes' case analysis on B_BIST_EN holds
+  those terms and the tracer finds no crossing into them. The entries now
+  name only the macro and the link transmitter's word (commit da20533), and
+  crossings passed 20 of 20 on the same layout.
+* rebuilt: the hand-off views were not committed yet.
+* record: the figures moved from those of run s9.
+
+The project's clock check failed on the core tree's skew: 0.619 ns in func,
+0.701 ns in bist and 0.743 ns in shift at the slow corner, against 0.6 ns.
+In bist the port B registers and in shift the SPI registers join core_clk
+behind their muxes about 0.1 ns ahead of the rest. Two buffers after each of
+those muxes (commit af20232) brought bist and shift to the func figure.
+
+The SPI release bound
+---------------------
+
+The bound on rst_n to the SPI front end's reset pins (9.85 ns) first stood
+among the functional constraints that placement reads. It changed nothing
+in synthesis, but placement repair saw it and the layout that followed ended
+its ECO at -0.092 ns (tile 1's ACS array, 40 gates deep, 0.19 ns of skew
+against the path). The bound now applies behind the clock tree, where its
+skew budget belongs, so placement is the same as without it, and the ECO
+ended at +0.046 ns.
