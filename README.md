@@ -11,44 +11,51 @@ reads status, and a March C- BIST covers all 13 SRAMs. The core runs at
 
 ![routed chip](runs/layout_routed.png)
 
-The routed chip (run s9 of runs/2026-12-24_first_signoff.rst): tile 0 in
-the south and tile 1 mirrored in the north, each with its ACS band between
-the decision-bank strips and its symbol band next to the symbol buffers, the
-centre channel with the input FIFO and splitter at its west end and the
-reorder SRAM at its east end, and the keep-out in the north-east corner.
+The routed chip (run r1, the release build of commit 60da2e0, layout of
+commit 99dba52): tile 0 in the south and tile 1 mirrored in the north, each
+with its ACS band between the decision-bank strips and its symbol band next
+to the symbol buffers, tile 0's bands running on east of the strips, the
+centre channel with the input link's units at its west end and the reorder
+SRAM at its east end, and the keep-out in the north-east corner.
 
 ## Targets and results
 
-Figures come from the first complete sign-off run (run s9, RTL frozen at
-commit c89ae8b, flow of commit 0244fc5); runs/ holds the records. The chip
-is one flat level, so the sign-off timing is the flat timing.
+Figures come from run r1: a clean checkout of commit 60da2e0 built from
+synthesis to GDS with `make signoff`, sign-off figures recorded by
+`signoff run --record` on that build and the whole sign-off run with
+`--release` (runs/2026-12-24_outline_52.rst). The chip is one flat level,
+so the sign-off timing is the flat timing.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.041 ns at the slow corner in func and bist, +2.93 ns in shift; +1.05 ns typical, +1.64 ns fast | signoff slack, 69 items |
-| hold | met at every corner and mode | +0.070 ns (fast corner, func and bist), +0.146 ns typical, +0.248 ns slow | signoff slack |
-| throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | signoff goals; the locked 7.5 is listed in signoff/pending |
-| instances | about 30,000 | 31,954 cells at synthesis, 42,710 placed without fill (pads, macros, tree, repair and antenna cells included) | signoff size |
-| utilization | 52% of the core less SRAMs, halos and keep-out | 48.9% (719,771 um2 of cells in 1,471,368 um2) on the 1,650 um core (the outline that 52% gives is in doc/spec.rst, RTL freeze) | make check-utilization |
-| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.49 ns and 0.436 ns at the slow corner in func (0.517 ns in shift, where the link and SPI registers join core_clk); the SRAMs lead their registers by 0.41 to 0.66 ns | make check-clocks, every mode and corner |
-| link port registers | within 300 ps of their mean | within 82 ps slow, 24 ps fast | make check-clocks, signoff clocks |
-| static IR drop | 1.6% per rail at the virus power (2% at 1.25 times it), 1.2% at clock buffers | 0.30% on VDD, 0.22% on VSS at 41.9 mW (typical corner); 3.57 mV (0.30%) at the worst clock buffer | signoff ir, make check-clock-ir |
-| DRC, LVS | kit decks clean | 0 markers in 863 rules with density (873 markers of a recommended bond-pad rule inside the pad cells are not counted, see the record), LVS 25 of 25 items | signoff drc, lvs |
+| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.070 ns at the slow corner in func and bist, +3.17 ns in shift; +1.67 ns fast | signoff slack, 69 items |
+| hold | met at every corner and mode | +0.077 ns (fast corner, every mode), +0.252 ns slow | signoff slack |
+| throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | signoff goals |
+| die area | 5,477,000 um2, the outline of 52% utilization | 5,476,536 um2 (2,340.2 um square, 1,620.2 um core) | signoff goals |
+| instances | about 30,000 | 31,954 cells at synthesis, 41,886 placed without fill (pads, macros, tree, repair and antenna cells included) | signoff size |
+| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.1% (716,240 um2 of cells in 1,373,445 um2) | make check-utilization |
+| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.62 ns; skew 0.629 ns at the slow corner in every mode (0.369 ns typical, 0.219 ns fast): missed, see signoff/pending | make check-clocks, every mode and corner |
+| link port registers | within 300 ps of their mean | within 57 ps slow, 25 ps fast | make check-clocks, signoff clocks |
+| static IR drop | 2% per rail at 1.25 times the virus power (1.6% at it), 1.5% at clock cells | at 1.25 times: 4.94 mV (0.41%) on VDD, 3.63 mV (0.30%) on VSS, 4.94 mV at the worst clock buffer; 42.1 mW at the virus power (typical corner) | signoff ir, make ir-maps, make check-clock-ir |
+| DRC, LVS | kit decks clean | 0 markers (873 markers of a recommended bond-pad rule inside the pad cells are not counted; the kit's extra rules are not run above 10,000 cells), LVS 25 of 25 items | signoff drc, lvs |
 | bench, coverage | all runs pass on the RTL and on both netlists; 90% lines and branches | 12 of 12 runs; gatesim 24 of 24; 99.7% of lines, 99.4% of branches | signoff bench, gatesim, coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (80%), 18 of 20 | signoff mutants; listed in signoff/pending |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 | signoff mutants |
 | scan | three chains, every bit through | 1,943 flip-flops a chain, shift passes with rst_n high and low | make check-scan |
 | four-state start | no control output unknown after reset | passes | make xcheck |
 
 ## State
 
-Not signed off: the sign-off verdict is SIGNOFF OPEN (27 checks passed,
-mutants and goals open), and the project's own checks pass. Two items stay
-open in signoff/pending with their figures: the throughput goal, which the locked
-limits state for ACS_WIDTH 8 where the first synthesis set 4, and the
-mutants of the all draw (24 of 30, with the six survivors named). The RTL is
-frozen at commit c89ae8b; after the freeze an RTL change needs a reason from
-a report, a review or a failing test, written in its commit. The outline is
-not yet fixed at 52% utilization (see doc/spec.rst, RTL freeze).
+Signed off: the release run r1 ended SIGNOFF PASS with the release bars (30
+checks passed; lock, frozen, levels and faults not applicable). Of the
+project's own checks, which ran on the same layout, the scan shift, the
+four-state start, utilization, the hand-off read-back, the pinout table, the
+IR maps and the clock-buffer IR drop (3.52 mV against 14.4 mV) pass, and the
+clock check fails on the core tree's skew: 0.629 ns at the slow corner
+against the 0.6 ns target, the one item in signoff/pending.
+
+The RTL is frozen at commit c89ae8b; after the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+Release 1.0 and its open items are described in doc/release.rst.
 
 ## Building and testing
 
@@ -63,7 +70,10 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 | `make unit` | the unit benches in tests/unit of the memories with their clocks and resets, of the top-level units and of the decoder tile at ACS_WIDTH 8 and 4, about two minutes on four threads |
 | `make model` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
-| `make signoff` | the whole chip from a clean checkout to GDS, then `signoff run signoff/tcm_chip.toml` and the project's own checks (clocks, clock-buffer IR drop, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole chip from a clean checkout to GDS, then `signoff run signoff/tcm_chip.toml` and the project's own checks (clocks, clock-buffer IR drop, IR maps, hand-off views, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff` | the hand-off views in build/flow/handoff: GDS with seal ring and fill, netlist with and without physical cells, SPEF at slow, typical and fast extraction, the SDC of each mode, LEF abstract, Liberty timing models at slow, typical and fast, and doc/pinout.rst checked against the layout; `make check-handoff` reads them back |
+| `make ir-maps` | static IR drop of both rails at 1.25 times the virus power from sign-off's instance power, maps and worst instances, and the check against 2% and 1.5% at clock cells |
+| `make handoff-copy`, `make pinout`, `make ir-maps-record` | copy the LEF and Liberty views to handoff/, the pinout table to doc/, and the IR maps to runs/, for a commit after the final layout changes |
 
 `build/` is a scratch folder (a link to a cache folder on the build machine
 is fine); every result is rebuilt from committed files.
