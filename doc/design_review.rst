@@ -206,8 +206,8 @@ Floorplan of the 52% outline
 
 The floorplan of the 1,620 um core (doc/spec.rst, Floorplan, Area and
 Regions) was reviewed once, from the requirements and the specification
-alone, before the layout that signs it off. Run s10 is that layout (flow of
-commit 872c47f and earlier, build/flow), taken to sign-off.
+alone, before the layout that signs it off. Run s10 (flow of
+commit c12228d) was the first layout of it, and run r1 (commit 60da2e0) the one that signs off.
 
 .. list-table::
    :header-rows: 1

@@ -116,3 +116,56 @@ its ECO at -0.092 ns (tile 1's ACS array, 40 gates deep, 0.19 ns of skew
 against the path). The bound now applies behind the clock tree, where its
 skew budget belongs, so placement is the same as without it, and the ECO
 ended at +0.046 ns.
+
+Release run r1
+--------------
+
+A clean checkout of commit 60da2e0 (layout scripts of commit 99dba52) was
+built from an empty folder with ``make signoff``; its final DEF is byte for
+byte the one of the same scripts built beforehand. Sign-off's figures were
+recorded with ``signoff run --record`` on that build (bench, size,
+placement, slack, exceptions, power, routing), and the whole run with
+``--release`` then ended::
+
+    PASS  drc          3 of 3 items passed, 1870 s
+    PASS  lvs          25 of 25 items passed, 1948 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+
+Worst paths at sign-off::
+
+    setup, func slow: u_core.u_tile0.u_traceback.state[4] -> u_core.u_tile0.u_traceback.step_z[1]   +0.0705
+    hold, fast:       u_core.u_tile0.u_symbuf0.macro_bist_data -> u_core.u_tile0.u_symbuf0.u_macro  +0.0775
+    recovery, slow:   u_core.u_rst.u_core_rst.u_sync.u_stage2 -> u_core.u_tile1.tile_rate[1]        +1.6925
+    removal, fast:    u_core.u_tile1.u_acs.g_row[5].u_row_rst.u_sync.u_stage2 -> ...value[8]         +0.1736
+
+The project's own checks ran on the same layout (the clock, hand-off,
+pinout, four-state, scan and utilization checks in the build's first pass,
+the clock-buffer IR check and the IR maps by hand on the sign-off output of
+the release run). All pass except the clock check:
+
+    func   slow  core_clk   insertion 2.624   skew 0.629   FAIL
+    bist   slow  core_clk   insertion 2.624   skew 0.629   FAIL
+    shift  slow  core_clk   insertion 2.624   skew 0.629   FAIL
+    (typical 0.369, fast 0.219; link ports within 57 ps slow, 25 ps fast)
+
+The skew is listed in signoff/pending. A second pass of the release make
+after sign-off rebuilt stages in the same folder, because a hand-run make
+with another thread count had changed their stamps there; its results are
+not used.
+
+==========================  ===================  ======================
+figure                      run s9 (1,650 core)  run r1 (52% outline)
+==========================  ===================  ======================
+die area (um2)              5,616,900            5,476,536
+utilization                 48.9%                52.1%
+setup slack, slow           +0.041 ns            +0.070 ns
+hold slack, fast            +0.070 ns            +0.077 ns
+global route, over cap.     0 edges, 3,711       0 edges, 434 tracks
+core skew, slow             0.436 ns (func)      0.629 ns (every mode)
+IR drop VDD (virus power)   0.30%                0.29%
+power (typical)             41.89 mW             42.14 mW
+mutants                     24 of 30             27 of 30
+verdict                     SIGNOFF OPEN         SIGNOFF PASS (release)
+==========================  ===================  ======================

@@ -150,3 +150,13 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 42,298 placed / 719,426 um2
      - 2026-12-24_outline_52.rst
+   * - 2026-12-24 18:00
+     - c89ae8b, frozen (commit 60da2e0, layout 99dba52), run r1
+     - release: clean checkout, SIGNOFF PASS at the release bars; own clock check fails on 0.629 ns of skew
+     - +0.070 (sign-off)
+     - 0.0
+     - +0.077 (sign-off)
+     - 0, 434 tracks adjusted
+     - 0 (DRC and LVS pass)
+     - 41,886 placed / 716,240 um2 (52.1%)
+     - 2026-12-24_outline_52.rst
