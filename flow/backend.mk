@@ -50,7 +50,7 @@ droute: $(BUILD)/8_droute.odb
 
 # ECO round, a copy of the routed database where nothing misses
 $(STAMPS)/eco.sum: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb $(SDC) $(BACKEND_COMMON) flow/eco.tcl)
+	$(call stamp,$(BUILD)/8_droute.odb $(SDC) $(BACKEND_COMMON) flow/clock_nets.tcl flow/eco.tcl)
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sum
 	$(call layout,flow/eco.tcl,$(LOGS)/9_eco.log)

@@ -33,9 +33,11 @@ $forward_pin disconnect
 # IHP cells allow a fanout of 8, on clocks too, and the bound on skew keeps
 # the builder from spending skew on data paths. Clock nets get no wider
 # spacing, which would take tracks from the gaps beside the SRAM strips.
-# On the 52% outline the tree leaves 0.63 ns between tile 0's registers
-# next to the root and tile 1's ACS array at sign-off's slow corner, against
-# the 0.6 ns target, with a bound of 0.3 ns and with this one alike.
+# The builder counts the pins of the clock gates and SRAMs, which lead their
+# registers on purpose, in this skew (CTS-0912 and CTS-0927 in the log), so
+# a bound of 0.3 ns gave the same tree as this one. The skew among the
+# registers is brought under its target on the routed wires, in the ECO
+# stage (flow/eco.tcl).
 set cts_skew 0.15
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_skew -apply_ndr none
 read_modes {func bist shift}

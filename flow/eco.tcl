@@ -1,6 +1,7 @@
 # tcm_chip ECO round on the routed database: the last setup and hold misses
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 set stage 9_eco
 file delete $build/$stage.figures
 read_db $build/8_droute.odb
@@ -26,14 +27,78 @@ proc electrical_misses {} {
     return $count
 }
 
+# Core registers' clock arrivals at the slow corner, earliest first, as
+# make check-clocks counts them: the earlier of the rising and falling
+# arrival, SRAM pins and pins that another clock reaches too left out.
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins [all_registers -clock_pins -clock core_clk]] {
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        if {[string match RM_IHPSG13_* $master]} continue
+        if {[get_name [get_property $pin clocks]] ne "core_clk"} continue
+        lappend arrivals [list [get_full_name $pin] [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]]
+    }
+    if {![llength $arrivals]} { error "no core_clk registers found" }
+    return [lsort -index 1 -real $arrivals]
+}
+
+proc register_skew {} {
+    set arrivals [register_arrivals]
+    return [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+}
+
+# Buffers and inverters below size 4 on the clock paths of the registers
+# that arrive more than the aim after the earliest one, from the register up
+# to the first cell that is neither.
+proc late_clock_cells {aim} {
+    set arrivals [register_arrivals]
+    set bound [expr {[lindex $arrivals 0 1] + $aim}]
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach entry $arrivals {
+        lassign $entry name arrival
+        if {$arrival <= $bound} continue
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        while {$net ne "NULL"} {
+            set source [driver_of $net]
+            if {$source eq "NULL"} break
+            set inst [$source getInst]
+            if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} break
+            if {$size < 4} { dict set cells $inst sg13g2_${kind}_4 }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return $cells
+}
+
 # timing on the extracted wires
 extract_corners
 set setup [measure {report_worst_slack -max -digits 3}]
 set hold [measure {report_worst_slack -min -digits 3}]
 set electrical [electrical_misses]
+set skew [register_skew]
 figure setup_wns_before $setup
 figure hold_wns_before $hold
 figure electrical_misses_before $electrical
+figure register_skew_before [format %.3f $skew]
+
+# Clock skew among the core registers
+# The tree builder counts the pins of the clock gates and SRAMs, which lead
+# their registers on purpose, in its skew (CTS-0912 and CTS-0927 in the
+# tree's log), so its -max_skew does not bind the skew among registers. On
+# the routed wires the ACS cells' gated branches come out late: the builder
+# sizes their inverters, many of size 1 and 2, for the placement's wire
+# estimate, and the routed wires in the dense ACS bands load them more. In
+# run r1 the skew was 0.629 ns at sign-off's slow corner, against the 0.6 ns
+# target of make check-clocks, and the 25 latest cells' gates reached their
+# registers in 0.66 to 0.91 ns, against 0.56 to 0.69 ns estimated at the
+# tree. A round makes the weak cells on the late registers' clock paths size
+# 4, while the skew is over the aim and such cells are left. The aim keeps
+# 0.1 ns for the other modes and corners, and for the difference between
+# this reading and the check's.
+set skew_aim 0.50
+set clock_cells_sized 0
 
 # Endpoints named here get a delay cell in front of them, for hold misses
 # that repair leaves (RSZ-0064). Each entry is a pin path.
@@ -51,8 +116,9 @@ set hold_margin 0.03
 set changed_total 0
 set rerouted_total 0
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0 && !($round == 1 && [llength $hold_pins])} break
-    puts [format "eco round %d: setup %.3f hold %.3f, %d electrical misses" $round $setup $hold $electrical]
+    set late_cells [expr {$skew > $skew_aim ? [late_clock_cells $skew_aim] : {}}]
+    if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0 && ![dict size $late_cells] && !($round == 1 && [llength $hold_pins])} break
+    puts [format "eco round %d: setup %.3f hold %.3f, %d electrical misses, register skew %.3f" $round $setup $hold $electrical $skew]
 
     # Cells as they stand, so that only new and changed ones move and only
     # their nets are routed again.
@@ -63,6 +129,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    if {[dict size $late_cells]} {
+        dict for {inst master} $late_cells {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts "eco round $round: [dict size $late_cells] clock cells of the late registers made size 4"
+        incr clock_cells_sized [dict size $late_cells]
+        estimate_parasitics -global_routing
+    }
     if {$electrical > 0} { repair_design }
     if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_cell_moves }
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
@@ -121,10 +195,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set setup [measure {report_worst_slack -max -digits 3}]
     set hold [measure {report_worst_slack -min -digits 3}]
     set electrical [electrical_misses]
+    set skew [register_skew]
 }
 if {$changed_total == 0} { puts "eco: setup and hold met on the routed database, nothing changed" }
 figure changed_cells $changed_total
 figure rerouted_nets $rerouted_total
+figure clock_cells_sized $clock_cells_sized
+figure register_skew [format %.3f $skew]
 
 source [file join [file dirname [info script]] scan_enable.tcl]
 figure drc_violations [drc_count $build/$stage.drc.rpt]
