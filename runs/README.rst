@@ -160,3 +160,13 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 41,886 placed / 716,240 um2 (52.1%)
      - 2026-12-24_outline_52.rst
+   * - 2026-12-24 21:35
+     - c89ae8b, frozen (commit 2c731d9, views d9d2aa6), run r2
+     - release: clean checkout, ECO sizes 15 clock cells; SIGNOFF PASS at the release bars and every own check passes (core skew 0.500 ns)
+     - +0.103 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 0, 434 tracks adjusted
+     - 0 (DRC and LVS pass)
+     - 41,888 placed / 718,541 um2 (52.3%)
+     - 2026-12-24_clock_skew.rst

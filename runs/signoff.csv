@@ -1,15 +1,15 @@
 name,figure,value
 tcm_chip,bench_cycles_per_symbol,13.05
-tcm_chip,cell_area_um2,716240
+tcm_chip,cell_area_um2,718541
 tcm_chip,core_area_um2,2.61478e+06
 tcm_chip,die_area_um2,5.47654e+06
 tcm_chip,excepted_endpoints,1646
 tcm_chip,exceptions,18
-tcm_chip,hold_slack_ns,0.077478
+tcm_chip,hold_slack_ns,0.078142
 tcm_chip,max_delays_ns,98.4
 tcm_chip,period_ns,7.2727
-tcm_chip,power_mw,42.1405
-tcm_chip,setup_slack_ns,0.070487
+tcm_chip,power_mw,42.237
+tcm_chip,setup_slack_ns,0.103466
 tcm_chip,synth_cells,31954
 tcm_chip,timed_endpoints,51663
-tcm_chip,wire_length_um,3.36834e+06
+tcm_chip,wire_length_um,3.36591e+06
