@@ -439,8 +439,18 @@ instead.
 
 In shift the link and SPI registers take core_clk through the test clock
 muxes, so the skew limit then covers them too. The link tree is shorter than
-the core tree, and a buffer after the link test mux lengthens it: shift skew
-is 0.516 ns at the slow corner with it and was 0.619 ns without.
+the core tree, and a buffer after the link test mux lengthens it (shift skew
+was 0.619 ns at the slow corner without it, run s8).
+
+Each ACS cell's clock gate drives a small tree of its own, ten registers
+across the ACS band. The tree builder sizes those trees' inverters for the
+placement's wire estimate, and the routed wires load the weak ones more, so
+these registers were the late end of the skew (0.629 ns at the slow corner
+in run r1). The ECO stage therefore reads the skew among registers on the
+routed wires and, while it is over 0.5 ns, makes the buffers and inverters
+below size 4 on the late registers' clock paths size 4: 15 cells in run r2,
+which took the skew to 0.500 ns at the slow corner in every mode (0.294 ns
+typical, 0.174 ns fast) and the insertion delay to 2.50 ns.
 
 link_clk enters at the west pad and is balanced from one root over the whole
 die, about 2 ns of tree, because its port registers sit at the west pads
