@@ -207,7 +207,9 @@ Floorplan of the 52% outline
 The floorplan of the 1,620 um core (doc/spec.rst, Floorplan, Area and
 Regions) was reviewed once, from the requirements and the specification
 alone, before the layout that signs it off. Run s10 (flow of
-commit c12228d) was the first layout of it, and run r1 (commit 60da2e0) the one that signs off.
+commit c12228d) was the first layout of it, run r1 (commit 60da2e0) the
+first to sign off, and run r2 (commit 2c731d9), with the ECO stage's clock
+sizing, the release layout.
 
 .. list-table::
    :header-rows: 1

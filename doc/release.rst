@@ -1,21 +1,27 @@
-Stratford-TCMD release 1.0
+Stratford-TCMD release 1.1
 ==========================
 
-Release 1.0 is commit 60da2e0, whose layout was built from a clean checkout
-of that commit (run r1). The layout scripts and sources are those of commit
-99dba52; the later commits before 60da2e0 hold only records and the
-sign-off figures.
+Release 1.1 is commit d9d2aa6, whose layout was built from a clean checkout
+of commit 2c731d9 (run r2); commit d9d2aa6 adds the Liberty views of that
+layout. It differs from release 1.0 (commit 60da2e0, run r1) in the ECO
+stage alone, which now sizes the weak clock cells on the late registers'
+paths: the core clock skew fell from 0.629 to 0.500 ns at the slow corner,
+and the clock check, the one open item of 1.0, passes. The RTL and every
+stage before the ECO are those of release 1.0.
 
 Verdict
 -------
 
-``make signoff`` from an empty build folder took the chip from synthesis to
-GDS. On that build the sign-off figures were recorded with ``signoff run
---record`` (bench, size, placement, slack, exceptions, power and routing,
-the checks whose figures runs/signoff.csv holds), and the whole sign-off run
-with ``--release`` then ended::
+The chip was built from an empty build folder from synthesis to GDS and
+hand-off views. On that build the sign-off figures were recorded with
+``signoff run --record`` (bench, size, placement, slack, exceptions, power
+and routing, the checks whose figures runs/signoff.csv holds), and ``make
+signoff SIGNOFF_ARGS=--release`` then ran the whole sign-off and the
+project's own checks on it::
 
     SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+
+Every project check passed in the same make, each with its bad-input test.
 
 The lock does not apply in a checkout without the limits' source folder
 beside it; the limits file itself is the locked one. Sign-off's DRC ran the
@@ -27,15 +33,16 @@ Main figures
 ------------
 
 ===========================  ============================================
-item                         run r1
+item                         run r2
 ===========================  ============================================
-setup slack                  +0.070 ns (slow, func and bist), +3.17 ns (slow, shift)
-hold slack                   +0.077 ns (fast, every mode)
+setup slack                  +0.103 ns (slow, func and bist), +3.18 ns (slow, shift)
+hold slack                   +0.078 ns (fast, every mode)
+core clock                   insertion 2.50 ns, skew 0.500 ns (slow, every mode)
 die                          2,340.2 um square, 5,476,536 um2
-utilization                  52.1% of the core beside SRAMs, halos, keep-out
-power at the virus workload  42.1 mW (typical corner)
-IR drop at virus power       3.52 mV (0.29%) on VDD
-IR drop at 1.25 times        4.94 mV VDD, 3.63 mV VSS, 4.94 mV at clock cells
+utilization                  52.3% of the core beside SRAMs, halos, keep-out
+power at the virus workload  42.2 mW (typical corner)
+IR drop at virus power       3.53 mV (0.29%) on VDD
+IR drop at 1.25 times        4.95 mV VDD, 3.64 mV VSS, 4.95 mV at clock cells
 throughput                   13.05 core cycles per 4D symbol
 mutants                      27 of 30 (90%), control 18 of 20
 coverage                     99.7% of lines, 99.4% of branches
@@ -61,21 +68,18 @@ pinout table                         doc/pinout.rst (committed)
 IR maps at 1.25 times virus power    runs/ir_maps_vdd.png, runs/ir_maps_vss.png
 ===================================  ==========================================
 
-The read-back check passed on the final layout. The Liberty models read at
+Each Liberty model and SPEF is written in a session with only its own
+corner loaded, so that the fast model holds the fast corner's delays and
+not the slow ones. The read-back check passed on the final layout. The
+Liberty models read at
 most 0.19 ns less slack than flat timing at the ports with a budget; their
 arcs carry no OCV derate, so the parent applies the 5% derates. The
 committed LEF and Liberty views are held equal to the rebuilt ones by
-sign-off's rebuilt check (4 of 4 in run r1).
+sign-off's rebuilt check (4 of 4 in run r2).
 
 Open items
 ----------
 
-* Core clock skew: 0.629 ns at the slow corner in func, bist and shift,
-  against the 0.6 ns target (0.369 ns typical, 0.219 ns fast), from tile
-  0's registers next to the tree's root to tile 1's ACS array. It is listed
-  in signoff/pending under check-clocks, and sign-off's own clock checks
-  pass. One attempt was made (a tighter skew bound for the tree builder,
-  which built the same tree).
 * In bist and shift the reorder macro's port B clock comes up to 0.093 ns
   after the mean of its registers, since the buffers that brought the port
   B registers in line also delay the macro's clock. Sign-off timing of the
@@ -86,3 +90,8 @@ Open items
   equivalence proof, and the proofs are not in the repository.
 * The east side drives ten outputs with two IOVDD and two IOVSS pads; no
   simultaneous-switching figure has been made.
+* The ECO stage's clock sizing loads the global routes' estimate after it
+  sizes the cells, and the timing repair of that round works from it
+  rather than from the extraction: in run r2 that round changed 1,104
+  cells and the cell area rose by 0.3%. The sizing itself needs no new
+  estimate, since the wires stay as they are.

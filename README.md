@@ -11,32 +11,33 @@ reads status, and a March C- BIST covers all 13 SRAMs. The core runs at
 
 ![routed chip](runs/layout_routed.png)
 
-The routed chip (run r1, the release build of commit 60da2e0, layout of
-commit 99dba52): tile 0 in the south and tile 1 mirrored in the north, each
-with its ACS band between the decision-bank strips and its symbol band next
-to the symbol buffers, tile 0's bands running on east of the strips, the
-centre channel with the input link's units at its west end and the reorder
-SRAM at its east end, and the keep-out in the north-east corner.
+The routed chip (run r2, the release build of commit 2c731d9): tile 0 in the
+south and tile 1 mirrored in the north, each with its ACS band between the
+decision-bank strips and its symbol band next to the symbol buffers, tile
+0's bands running on east of the strips, the centre channel with the input
+link's units at its west end and the reorder SRAM at its east end, and the
+keep-out in the north-east corner.
 
 ## Targets and results
 
-Figures come from run r1: a clean checkout of commit 60da2e0 built from
-synthesis to GDS with `make signoff`, sign-off figures recorded by
-`signoff run --record` on that build and the whole sign-off run with
-`--release` (runs/2026-12-24_outline_52.rst). The chip is one flat level,
-so the sign-off timing is the flat timing.
+Figures come from run r2: a clean checkout of commit 2c731d9 built from
+synthesis to GDS, sign-off figures recorded by `signoff run --record` on
+that build, and the whole sign-off run with `--release` and the project's
+own checks by `make signoff SIGNOFF_ARGS=--release` on the same build, with
+the Liberty views of commit d9d2aa6 (runs/2026-12-24_clock_skew.rst). The
+chip is one flat level, so the sign-off timing is the flat timing.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.070 ns at the slow corner in func and bist, +3.17 ns in shift; +1.67 ns fast | signoff slack, 69 items |
-| hold | met at every corner and mode | +0.077 ns (fast corner, every mode), +0.252 ns slow | signoff slack |
+| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.103 ns at the slow corner in func and bist, +3.18 ns in shift; +1.67 ns fast | signoff slack, 69 items |
+| hold | met at every corner and mode | +0.078 ns (fast corner, every mode), +0.250 ns slow | signoff slack |
 | throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | signoff goals |
 | die area | 5,477,000 um2, the outline of 52% utilization | 5,476,536 um2 (2,340.2 um square, 1,620.2 um core) | signoff goals |
-| instances | about 30,000 | 31,954 cells at synthesis, 41,886 placed without fill (pads, macros, tree, repair and antenna cells included) | signoff size |
-| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.1% (716,240 um2 of cells in 1,373,445 um2) | make check-utilization |
-| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.62 ns; skew 0.629 ns at the slow corner in every mode (0.369 ns typical, 0.219 ns fast): missed, see signoff/pending | make check-clocks, every mode and corner |
+| instances | about 30,000 | 31,954 cells at synthesis, 41,888 placed without fill (pads, macros, tree, repair and antenna cells included) | signoff size |
+| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.3% (718,541 um2 of cells in 1,373,445 um2) | make check-utilization |
+| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.50 ns; skew 0.500 ns at the slow corner in every mode (0.294 ns typical, 0.174 ns fast) | make check-clocks, every mode and corner |
 | link port registers | within 300 ps of their mean | within 57 ps slow, 25 ps fast | make check-clocks, signoff clocks |
-| static IR drop | 2% per rail at 1.25 times the virus power (1.6% at it), 1.5% at clock cells | at 1.25 times: 4.94 mV (0.41%) on VDD, 3.63 mV (0.30%) on VSS, 4.94 mV at the worst clock buffer; 42.1 mW at the virus power (typical corner) | signoff ir, make ir-maps, make check-clock-ir |
+| static IR drop | 2% per rail at 1.25 times the virus power (1.6% at it), 1.5% at clock cells | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV (0.29%) on VDD and 42.2 mW (typical corner) | signoff ir, make ir-maps, make check-clock-ir |
 | DRC, LVS | kit decks clean | 0 markers (873 markers of a recommended bond-pad rule inside the pad cells are not counted; the kit's extra rules are not run above 10,000 cells), LVS 25 of 25 items | signoff drc, lvs |
 | bench, coverage | all runs pass on the RTL and on both netlists; 90% lines and branches | 12 of 12 runs; gatesim 24 of 24; 99.7% of lines, 99.4% of branches | signoff bench, gatesim, coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 | signoff mutants |
@@ -45,17 +46,17 @@ so the sign-off timing is the flat timing.
 
 ## State
 
-Signed off: the release run r1 ended SIGNOFF PASS with the release bars (30
-checks passed; lock, frozen, levels and faults not applicable). Of the
-project's own checks, which ran on the same layout, the scan shift, the
-four-state start, utilization, the hand-off read-back, the pinout table, the
-IR maps and the clock-buffer IR drop (3.52 mV against 14.4 mV) pass, and the
-clock check fails on the core tree's skew: 0.629 ns at the slow corner
-against the 0.6 ns target, the one item in signoff/pending.
+Signed off: the release run r2 ended SIGNOFF PASS with the release bars (30
+checks passed; lock, frozen, levels and faults not applicable), and every
+project check passed on the same layout: clocks (core skew 0.500 ns at the
+slow corner against 0.6 ns), the clock-buffer IR drop (3.53 mV against 14.4
+mV), the IR maps, the hand-off read-back, the pinout table, the four-state
+start, utilization, the floorplan and the scan shift. signoff/pending is
+empty.
 
 The RTL is frozen at commit c89ae8b; after the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
-Release 1.0 and its open items are described in doc/release.rst.
+Release 1.1 and its open items are described in doc/release.rst.
 
 ## Building and testing
 
