@@ -11,10 +11,11 @@ Stratford-TCMD interface specification, and the sizes and budgets behind
 these notes are derived in the Stratford-TCMD specification. The pad order
 and bond-pad coordinates are in the Stratford-TCMD pinout.
 
-Figures marked with a run come from that layout run and are made again from
-the final layout with the commands under Hand-off views. Run s9 is the first
-complete sign-off, on a 2,370 um die. The final die is about 2,340 um square,
-so its coordinates and figures will differ.
+These notes give the figures of release 1.1, from its layout run r2 (a clean
+checkout of commit 2c731d9 built from an empty folder, with the Liberty views
+of commit d9d2aa6) on a 2,340.2 um square die. Figures marked with a run
+come from that layout run and are made again from the final layout with the
+commands under Hand-off views.
 
 Supplies and pads
 -----------------
@@ -48,16 +49,16 @@ busy. Sign-off measured it on the routed netlist with extracted parasitics,
 at the typical corner (1.2 V, 25 C):
 
 =================================  ==============  ==============
-part                               run s9          at 1.25 times
+part                               run r2          at 1.25 times
 =================================  ==============  ==============
-standard cells                     32.04 mW
+standard cells                     32.39 mW
 SRAMs                              0.67 mW
-core supply (cells and SRAMs)      32.71 mW        40.88 mW
+core supply (cells and SRAMs)      33.06 mW        41.32 mW
 pad cells                          9.18 mW
-total                              41.89 mW
+total                              42.24 mW
 =================================  ==============  ==============
 
-The core draws about 27 mA from VDD at the virus power, and 34 mA at 1.25
+The core draws about 28 mA from VDD at the virus power, and 34 mA at 1.25
 times it. The board's decoupling and the supply's current limit are sized
 from the second figure.
 
@@ -73,15 +74,17 @@ ripple.
 =====  ===============  ===================  ==========
 rail   worst drop       worst clock cell     run
 =====  ===============  ===================  ==========
-VDD    5.45 mV (0.45%)  5.39 mV              s9
-VSS    3.70 mV (0.31%)  3.70 mV              s9
+VDD    4.95 mV (0.41%)  4.95 mV              r2
+VSS    3.64 mV (0.30%)  3.64 mV              r2
 =====  ===============  ===================  ==========
 
 The maps and the worst instances are in the run record "IR maps at 1.25
-times the virus power". The hot spot of VDD lies in the centre channel just
-west of the reorder SRAM, the point furthest from every VDD pad, and that of
-VSS between two decision banks of tile 1. These figures come from the router's solver, which reads
-about 22% above sign-off's at the worst point.
+times the virus power". In run r2 the hot spot of VDD lies at the north edge
+of the centre channel, just above the reorder SRAM (x 1,656 um, y 1,274 um),
+and that of VSS in the ACS band of tile 1 between two of its decision banks
+(x 1,163 um, y 1,656 um). These figures come from the router's solver, which
+at the worst point of each rail reads 12% (VDD) and 22% (VSS) above
+sign-off's drop scaled to 1.25 times the virus power.
 
 Board loads and edges
 ---------------------
@@ -121,23 +124,26 @@ Board timing
 Each interface is timed at the chip's pins against its own clock pin, with
 the uncertainty of the specification (0.3 ns on the link clocks, 1.5 ns on
 spi_sck) and 5% on-chip variation. The margin is what the chip leaves beyond
-the window in the hand-off timing of run s9 (func mode, setup at the slow
-corner and hold at the fast one). Skew between a clock trace and its data
-traces on the board comes out of that margin.
+the window in the hand-off timing of run r2, which is the read-back of the
+netlist, SPEF and SDC views by ``make check-handoff`` (func mode, setup at the
+slow corner and hold at the fast one). Sign-off's timing reports of the same
+layout read at most 0.09 ns less on any of these pins (the hold of spi_miso).
+Skew between a clock trace and its data traces on the board comes out of that
+margin.
 
 =======================  ===============================================  =========  =========
 pins                     window at the chip's pins                        setup      hold
                                                                           margin     margin
 =======================  ===============================================  =========  =========
-link_in_valid,           change between 0 and 4.5 ns after the rising     1.72 ns    0.44 ns
+link_in_valid,           change between 0 and 4.5 ns after the rising     1.64 ns    0.57 ns
 link_in_i, link_in_q     edge of link_in_clk, captured at the next one
-link_out_valid,          launched on a rising edge of link_in_clk, valid  2.59 ns    0.22 ns
+link_out_valid,          launched on a rising edge of link_in_clk, valid  2.70 ns    0.26 ns
 link_out_data            4.0 ns before the next rising edge of
                          link_out_clk and 0 ns after it
-spi_mosi, spi_cs_n       change between 0 and 20 ns (40% of the period)   0.04 ns    25.6 ns
+spi_mosi, spi_cs_n       change between 0 and 20 ns (40% of the period)   0.11 ns    25.6 ns
                          after the falling edge of spi_sck, captured at
                          the next rising edge
-spi_miso                 launched on the rising edge of spi_sck, valid    21.76 ns   1.96 ns
+spi_miso                 launched on the rising edge of spi_sck, valid    22.66 ns   1.77 ns
                          20 ns before the host's next rising edge and
                          0 ns after it
 =======================  ===============================================  =========  =========
@@ -166,10 +172,10 @@ Asynchronous pins
 pin             rule
 ==============  ============================================================
 link_in_ready   registered level of the link domain, at the pad within 10 ns
-                of its register's clock edge (3.96 ns to spare, run s9); the
+                of its register's clock edge (4.57 ns to spare, run r2); the
                 demodulator synchronizes it with two flops of its own
 irq             registered level of the core domain, at the pad within 10 ns
-                of its register's clock edge (2.35 ns to spare, run s9); the
+                of its register's clock edge (2.42 ns to spare, run r2); the
                 host synchronizes it
 rst_n           asynchronous, reaches every reset synchronizer within 10 ns
                 (20 ns and every reset pin in test mode)
@@ -278,7 +284,10 @@ Scan
 ----
 
 The tester shifts three chains through the pins scan_in[2:0] and
-scan_out[2:0] on core_clk. Run s9 has 1,943 scan cells in each chain.
+scan_out[2:0] on core_clk. In run r2 each chain holds 1,943 scan flip-flops.
+The first flip-flop of chains 0 and 1 is clocked on the falling edge and
+shares its shift cycle with the next one, so these two chains shift in 1,942
+cycles and chain 2 in 1,943.
 
 ===========  =====================================================
 pin          in test
@@ -295,22 +304,27 @@ scan_out[k]  chain k output, 0 while test_mode is 0
 
 In test mode every pin but the clock, reset and test pins has a tester
 budget of 40% of the shift period (16 ns) against core_clk, inputs after the
-rising edge and outputs before the next one. Run s9 leaves at least 13 ns of
-setup and 0.26 ns of hold beyond it. Chains that pass from one clock tree to
-another go through lockup latches, which give that hop half a shift cycle of
-hold. Only shift is timed as a mode of its own, so capture cycles are run at
-the shift clock too. On the board test_mode and scan_en must be tied low,
-scan_in[2:0] should be tied low, and scan_out[2:0] can be left open.
+rising edge and outputs before the next one. In the hand-off timing of run r2
+these pins keep at least 2.95 ns of setup and 0.28 ns of hold beyond it at
+every corner, and sign-off's timing reports read 0.21 ns of hold at spi_mosi
+(fast corner). The setup figure is that of scan_in[0] and scan_in[1],
+because the flip-flop at the head of their chain captures on the falling
+edge, half a shift cycle before the others. Every other pin keeps at least
+11.2 ns of setup. Chains that pass from one clock tree to another go through
+lockup latches, which give that hop half a shift cycle of hold. Only shift is
+timed as a mode of its own, so capture cycles are run at the shift clock too.
+On the board test_mode and scan_en must be tied low, scan_in[2:0] should be
+tied low, and scan_out[2:0] can be left open.
 
 Keep-out
 --------
 
 A 350 by 350 um keep-out in the core's north-east corner holds the analog
-group's process monitor. In run s9 it lies at x 1,659 to 2,010 um and y 1,656
-to 2,007 um from the die's south-west corner. The layout blocks placement and
-every metal from Metal1 to TopMetal2 inside it, and only the core ring passes
-it. The monitor and its own wiring may enter it, and nothing of tcm_chip
-does.
+group's process monitor. In run r2 it lies at x 1,629.60 to 1,980.00 um and
+y 1,625.40 to 1,976.94 um from the die's south-west corner. The layout blocks
+placement and every metal from Metal1 to TopMetal2 inside it, and only the
+core ring passes it. The monitor and its own wiring may enter it, and
+nothing of tcm_chip does.
 
 Hand-off views
 --------------
@@ -353,7 +367,7 @@ The Liberty model is written in func mode from the constraints without any
 driving cell. Its delay arcs carry no on-chip variation, so the parent
 applies the 5% derates as the chip's constraints do. It has no credit for
 the common part of a clock path, so on the output link it reads up to
-0.19 ns less slack than the flat chip at the slow corner (run s9). The
+0.19 ns less slack than the flat chip at the slow corner (run r2). The
 asynchronous levels (link_in_ready, irq), rst_n and the path from spi_cs_n
 into the core domain are bounded by maximum-delay exceptions in the chip's
 constraints, which a Liberty model cannot hold, so the parent sees them
@@ -364,5 +378,5 @@ corner, its SPEF and each mode's SDC in the timer, the LEF's size and pins
 against the DEF, and the logic netlist against the full one. It compares the
 Liberty model's port slack with the flat chip's at every port with a budget,
 and fails where the model reads more than 0.02 ns more or 0.25 ns less. In
-run s9 the largest difference was 0.188 ns at the slow corner, 0.115 ns at
-typical and 0.076 ns at the fast corner, each on the output link's hold.
+run r2 the largest difference was 0.190 ns at the slow corner, 0.118 ns at
+typical and 0.079 ns at the fast corner, each on the hold of link_out_valid.
