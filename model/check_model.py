@@ -244,14 +244,55 @@ def check_decoders_agree():
     check("path metric spread stays below 512", largest < 512, f"largest spread {largest}")
 
 
-def check_vectors(folder):
-    expected = gen_cases.render_all()
+def check_vectors(folder, label, eco1=False):
+    expected = gen_cases.render_all(eco1)
     missing = [name for name in expected if not (folder / name).is_file()]
     stale = [name for name in expected if name not in missing and (folder / name).read_text() != expected[name]]
     extra = sorted(path.name for path in folder.iterdir() if path.name not in expected) if folder.is_dir() else []
-    check("tests/cases is present", not missing, ", ".join(missing[:4]))
-    check("tests/cases holds only generated files", not extra, ", ".join(extra[:4]))
-    check("tests/cases matches the model", not stale, ", ".join(stale[:4]))
+    check(f"{label} is present", not missing, ", ".join(missing[:4]))
+    check(f"{label} holds only generated files", not extra, ", ".join(extra[:4]))
+    check(f"{label} matches the model", not stale, ", ".join(stale[:4]))
+
+
+# Input symbol map
+
+
+def wrapping_map(symbol, input_map):
+    """The map with a plain 5-bit negation, in which -(-16) stays -16."""
+    i, q = symbol
+    a, b = (q, i) if input_map & model.SWAP_IQ else (i, q)
+    if input_map & model.NEGATE_Q:
+        b = -16 if b == -16 else -b
+    return a, b
+
+
+def check_input_map():
+    full = [(i, q) for i in range(-16, 16) for q in range(-16, 16)]
+    inner = [(i, q) for i in range(-15, 16) for q in range(-15, 16)]
+    check("map 0 leaves every symbol as it is", all(model.map_symbol(s, 0) == s for s in full))
+    for input_map in range(1, 4):
+        undone = all(model.map_symbol(model.source_fault(s, input_map), input_map) == s for s in inner)
+        check(f"map {input_map} undoes its source fault on -15 to 15", undone)
+    inside = all(-16 <= c <= 15 for m in range(4) for s in full for c in model.map_symbol(s, m))
+    check("mapped coordinates stay in -16 to 15", inside)
+    saturated = (model.map_symbol((-16, -16), 1) == (-16, -16) and model.map_symbol((-16, -16), 2) == (-16, 15)
+                 and model.map_symbol((-16, -16), 3) == (-16, 15) and model.map_symbol((4, -16), 2) == (4, 15)
+                 and model.map_symbol((-16, 4), 3) == (4, 15) and model.map_symbol((3, -7), 3) == (-7, -3))
+    check("swap, negation and the saturation -(-16) = +15", saturated)
+    check("an erased coordinate is not mapped", all(model.map_symbol(None, m) is None for m in range(4)))
+
+    for case in gen_cases.ECO1_CASES:
+        if case.faulty_source:
+            continue
+        symbols, _, output = gen_cases.build(case)
+        low_i = sum(i == -16 for i, _ in symbols)
+        low_q = sum(q == -16 for _, q in symbols)
+        plain = model.decode_stream(symbols, case.rate, case.length)
+        check(f"{case.name} holds -16 in both coordinates and differs from map 0",
+              low_i >= 8 and low_q >= 8 and output != plain, f"I = -16 {low_i} times, Q = -16 {low_q} times")
+        if case.input_map & model.NEGATE_Q:
+            wrapped = model.decode_stream([wrapping_map(s, case.input_map) for s in symbols], case.rate, case.length)
+            check(f"{case.name} tells the saturation from a wrapping negation", output != wrapped)
 
 
 # Distances
@@ -356,6 +397,8 @@ def check_error_rates():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", type=Path, default=gen_cases.CASES_DIR, help="vector folder to compare")
+    parser.add_argument("--eco1-cases", type=Path, default=gen_cases.ECO1_CASES_DIR,
+                        help="folder of ECO 1's vectors to compare")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -366,7 +409,9 @@ def main():
     check_packing()
     check_noise_free()
     check_decoders_agree()
-    check_vectors(arguments.cases)
+    check_vectors(arguments.cases, "tests/cases")
+    check_input_map()
+    check_vectors(arguments.eco1_cases, "eco/eco1/cases", eco1=True)
     check_distances()
     check_error_rates()
 

@@ -166,6 +166,33 @@ def transmit(point, generator=None, sigma=0.0):
     return quantize(i), quantize(q)
 
 
+# Input symbol map
+
+SWAP_IQ = 1
+NEGATE_Q = 2
+
+
+def negate(value):
+    return 15 if value == -16 else -value
+
+
+def map_symbol(symbol, input_map):
+    """Channel symbol (i, q) as INPUT_MAP sets it; an erased coordinate (None) stays erased."""
+    if symbol is None:
+        return None
+    i, q = symbol
+    a, b = (q, i) if input_map & SWAP_IQ else (i, q)
+    return a, negate(b) if input_map & NEGATE_Q else b
+
+
+def source_fault(symbol, input_map):
+    """What a source delivers that has the fault which input_map undoes, for -15 to 15."""
+    i, q = symbol
+    if input_map & NEGATE_Q:
+        q = -q
+    return (q, i) if input_map & SWAP_IQ else (i, q)
+
+
 # Metrics
 
 
@@ -406,8 +433,10 @@ def slot_bytes(slot, count):
     return [(slot[n // 4] >> (8 * (n % 4))) & 0xFF for n in range(count)]
 
 
-def decode_stream(symbols, rate, length, traces=None):
+def decode_stream(symbols, rate, length, traces=None, input_map=0):
     """Output bytes of a stream. length = 0 decodes the complete blocks of an endless stream."""
+    if input_map:
+        symbols = [map_symbol(symbol, input_map) for symbol in symbols]
     bits = BITS_PER_STEP[rate]
     block_bytes = OUTPUT_STEPS * bits // 8
     if length:
