@@ -103,25 +103,42 @@ address  name            type  reset   function
 0x0C     BIST_FAIL2      RO    0x00    bit 0 reorder buffer (either port)
 0x0D     BLOCKS0         RO    0x00    blocks sent since soft reset, 7:0
 0x0E     BLOCKS1         RO    0x00    bits 15:8
+0x0F     INPUT_MAP       RW    0x00    bit 0 SWAP_IQ, bit 1 NEGATE_Q
+                                       (from release 1.2)
 =======  ==============  ====  ======  =====================================
 
-RATE and LENGTH can be written only while CTRL.SOFT_RESET is 1. A write at
-another time is ignored. irq is high while IRQ_STATUS and IRQ_ENABLE have a
-bit in common.
+RATE, LENGTH and INPUT_MAP can be written only while CTRL.SOFT_RESET is 1.
+A write at another time is ignored. Only rst_n resets them, and the soft
+reset and BIST leave them as they are. irq is high while IRQ_STATUS and
+IRQ_ENABLE have a bit in common.
 
 Register details
 ~~~~~~~~~~~~~~~~
 
-Addresses 0x0F to 0x7F read 0 and ignore writes. Writing CTRL.BIST_START
-also sets CTRL.SOFT_RESET, and CTRL reads 0x01 after such a write. BIST_DONE
-reads 0 while BIST runs. STATUS.BUSY is 1 while BIST runs, or while the
-datapath is out of reset and STREAM_DONE is 0. STREAM_DONE is 1 once the
-stream's last byte has left on the output link, stays 0 for an endless
-stream, and clears with the soft reset, as OVERFLOW does. Symbols sent while
-the datapath is in reset do not set OVERFLOW. IRQ_STATUS bits are set on the
-rising edge of STREAM_DONE and BIST_DONE. BLOCKS counts the blocks that sent
-bytes since the soft reset was cleared; reading BLOCKS0 holds the high byte
-that the next read of BLOCKS1 returns.
+Addresses 0x10 to 0x7F read 0 and ignore writes. Release 1.1 has no
+INPUT_MAP, and there 0x0F reads 0 and ignores writes as well. Writing
+CTRL.BIST_START also sets CTRL.SOFT_RESET, and CTRL reads 0x01 after such a
+write. BIST_DONE reads 0 while BIST runs. STATUS.BUSY is 1 while BIST runs,
+or while the datapath is out of reset and STREAM_DONE is 0. STREAM_DONE is 1
+once the stream's last byte has left on the output link, stays 0 for an
+endless stream, and clears with the soft reset, as OVERFLOW does. Symbols
+sent while the datapath is in reset do not set OVERFLOW. IRQ_STATUS bits are
+set on the rising edge of STREAM_DONE and BIST_DONE. BLOCKS counts the
+blocks that sent bytes since the soft reset was cleared; reading BLOCKS0
+holds the high byte that the next read of BLOCKS1 returns.
+
+INPUT_MAP undoes a demodulator fault that negates Q (an inverted spectrum)
+or exchanges I and Q. The chip maps every channel symbol from the input link
+before decoding it, as the specification's section Input symbol map gives.
+
+=====  ========  ==========  ============================================
+value  set       decoded as  undoes at the source
+=====  ========  ==========  ============================================
+0x00   none      (I, Q)      nothing, the chip decodes as release 1.1
+0x01   SWAP_IQ   (Q, I)      I and Q exchanged
+0x02   NEGATE_Q  (I, -Q)     Q negated
+0x03   both      (Q, -I)     Q negated, and then I and Q exchanged
+=====  ========  ==========  ============================================
 
 scan_en and test_mode must be 0 in use. With scan_en high the clock gates
 open and the chip no longer decodes.
@@ -138,7 +155,11 @@ BLOCKS0 read in the cycle of an increment       BLOCKS0 and the held BLOCKS1 are
                                                 pair, the count before the increment
 soft reset and a block finishing in one cycle   BLOCKS is cleared
 BIST_START written while BIST runs              ignored
-RATE or LENGTH written outside soft reset       ignored
+RATE, LENGTH or INPUT_MAP written outside       ignored
+soft reset
+INPUT_MAP written in the frame just before the  the write takes effect before the soft reset
+one that clears CTRL.SOFT_RESET                 ends (frames are about 110 core cycles apart),
+                                                so the stream's first symbol is mapped
 both tiles finishing a block                    no conflict: tile 0 writes the reorder buffer in
                                                 even core cycles and tile 1 in odd ones; blocks
                                                 count as finished in block order, and a block

@@ -6,9 +6,9 @@ ground receivers. Soft channel symbols (5-bit I and Q) arrive from the
 demodulator on a source-synchronous link, four of them form a 4D symbol, two
 identical decoder tiles run a block-wise Viterbi decoder on alternate
 overlapping blocks, and decoded bytes leave on a second source-synchronous
-link. An SPI port sets the rate and the stream length and reads status. The
-chip is built in IHP SG13G2 with a pad ring and runs its core at 137.5 MHz
-(7.2727 ns).
+link. An SPI port sets the rate, the stream length and, from release 1.2, the
+input symbol map, and reads status. The chip is built in IHP SG13G2 with a pad
+ring and runs its core at 137.5 MHz (7.2727 ns).
 
 The ports and registers as seen from outside are given in the Stratford-TCMD
 interface specification, and the board-level use in the Stratford-TCMD
@@ -238,6 +238,38 @@ the tie rules. Every block but the last sends 22b bytes (176 steps of b bits).
 
 After L channel symbols have been accepted, link_in_ready stays low until the
 host starts a new stream with the datapath soft reset.
+
+Input symbol map
+~~~~~~~~~~~~~~~~
+
+Some demodulators deliver the spectrum inverted, with Q negated, or deliver I
+and Q exchanged. From release 1.2 the register INPUT_MAP undoes either before
+decoding. The splitter maps each channel symbol as it pops it from the input
+FIFO, before the symbol enters the step word. SWAP_IQ exchanges I and Q
+first, and NEGATE_Q then negates the new Q:
+
+  (a, b) = SWAP_IQ ? (Q, I) : (I, Q),   I' = a,   Q' = NEGATE_Q ? -b : b
+
+The value +16 has no 5-bit code, so -(-16) is taken as +15, one step short of
+the true value. NEGATE_Q alone undoes a negated Q (the inverted spectrum), and
+SWAP_IQ alone undoes exchanged I and Q. The order of the two matters only with
+both set. The chip then computes (Q, -I), which undoes a source that negated Q
+and then exchanged I and Q. For example, the ideal point 2 at (0, 15) arrives
+as (0, -15) from a source that negates Q and as (-15, 0) from one that also
+exchanges I and Q afterwards, and maps 2 and 3 return these to (0, 15).
+
+==========  ==========  ==========  ==========  ==========
+received    map 0       map 1       map 2       map 3
+==========  ==========  ==========  ==========  ==========
+(7, -3)     (7, -3)     (-3, 7)     (7, 3)      (-3, -7)
+(-16, 4)    (-16, 4)    (4, -16)    (-16, -4)   (4, 15)
+(5, -16)    (5, -16)    (-16, 5)    (5, 15)     (-16, -5)
+==========  ==========  ==========  ==========  ==========
+
+The erased coordinates that the splitter adds at the end of a finite stream
+are not mapped. They keep I and Q at 0 and their erased flags. The symbol
+buffers hold the mapped symbols, so the reslicer sees what the metrics saw.
+With INPUT_MAP at 0 the chip behaves exactly as release 1.1.
 
 Symbol buffers
 ~~~~~~~~~~~~~~
@@ -1003,3 +1035,78 @@ scan_out is gated by test_mode and is 0 outside test mode.
 
 A scan shift simulation on the final netlist passes a pattern through every
 chain.
+
+ECO 1
+-----
+
+Release 1.2 adds INPUT_MAP (see Input symbol map) by an ECO on the routed
+database of release 1.1, not by a new implementation. The frozen RTL and the
+scripts that build release 1.1 stay as they are. The RTL and bench change is
+a patch in eco/eco1 that the build applies to a copy, and the ECO works in a
+build folder of its own, so release 1.1's database and views stay as built.
+The patch adds:
+
+* two scan flip-flops for INPUT_MAP in the register file (u_regs), with their
+  write enable, and the register's entry in the read multiplexer,
+* the map in the splitter (u_splitter), in front of the top 10 bits of the
+  step word: two 5-bit 2:1 multiplexers for the swap, and a saturating 5-bit
+  negation with a 5-bit 2:1 multiplexer that selects it for NEGATE_Q,
+* the two nets from the register file to the splitter through u_core.
+
+The ECO starts from release 1.1's routed database, places the new cells in
+free sites near their loads with every other cell locked, routes the touched
+nets incrementally, extracts, and repairs from the extraction what the change
+broke. The two flip-flops take core_clk from the nearest leaf of the register
+file's branch and join a scan chain next to the nearest u_regs flip-flop, so
+the chain lengths then differ by at most two. The ECO writes its own chain
+list, which the scan shift check reads on the ECO's netlist.
+
+The register file sits in the south-east corner (u_top_control), the
+splitter at the west end of the centre channel (u_top_west). The two
+INPUT_MAP nets go north round the east end of tile 0's SRAM strips and then
+west along the channel, about 1.5 to 1.7 mm. They change only in soft reset,
+but they are timed as ordinary single-cycle paths, and their repair buffers
+stay outside the exclusive regions that they cross.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration (tcm_chip_eco1) compares the final layout
+with release 1.1's and bounds the change with two goals: the cells that the
+layout adds (cells_added) and the nets whose wires differ on any layer
+(nets_rerouted). The count below sets both.
+
+=================================================  ==========
+cells added                                        count
+=================================================  ==========
+swap, 10 two-input multiplexers                    10
+negation with saturation and its 5-bit 2:1         15 to 30
+multiplexer
+INPUT_MAP flip-flops and their write enable        4 to 8
+read multiplexer entry at 0x0F                     3 to 6
+cells that replace ones in the changed cones       5 to 15
+repair buffers, 2 nets of 1.5 to 1.7 mm            10 to 12
+total                                              47 to 81
+=================================================  ==========
+
+The map itself is 25 to 40 cells. A 5-bit negation is an inversion and an
+increment, about 10 to 20 cells with the detection of -16 and the forced
++15, and the select adds five multiplexers. The replaced cells are those of
+the read path's bits 0 and 1 and of the write decode that the resynthesised
+cones no longer match. The repair buffers assume one buffer every 300 um on
+each of the two long nets.
+
+The goal for cells_added is 120, about half the upper end of the count
+again. That leaves room for what the count does not hold: hold cells,
+buffers for the fan-out of the select nets at the splitter (10 multiplexers
+on SWAP_IQ, 5 on NEGATE_Q) and a less compact mapping of the negation.
+
+The nets that the ECO touches are the new nets, one for each added cell,
+47 to 81, and the nets whose pins change, about 25 to 35: the ten FIFO
+read-data nets that now feed the map, the write-data bits 0 and 1, the
+address decode and read-data nets at the replaced cells, the clock leaf,
+reset and scan enable of the two flip-flops, and the scan hop that they
+split. That is 72 to 116 nets. Where a new route finds no free track, the
+router rips up a neighbour and routes it again. Most new nets are short
+and lie among the map's own cells, but even one ripped-up neighbour for
+every touched net gives only 144 to 232. The goal for nets_rerouted is 250.
