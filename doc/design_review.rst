@@ -299,3 +299,78 @@ sizing, the release layout.
      - The specification gives the grid figures and the measured area.
      - make check-floorplan (keep-out blockage and its layers)
 
+
+ECO 1, the input symbol map
+---------------------------
+
+The plan of ECO 1 (register INPUT_MAP and the map in the splitter, made on
+release 1.1's routed database) was reviewed once, from the requirements, the
+plan and the interface and specification of release 1.1. The four findings
+and their fixes follow. The covering runs are those of the ECO's build and
+its sign-off configuration tcm_chip_eco1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A source with the fault that a map undoes never sends +16, so a
+       bench that only sends streams through the inverse of each map never
+       brings -16 to the negation. The saturation -(-16) = +15 is never
+       reached, a mutant that drops it survives, and the model's map is
+       never compared with the RTL.
+     - medium
+     - The model takes the map as an option. The cases map1_noisy to
+       map3_noisy send one noisy stream that holds -16 in both coordinates
+       unchanged with each non-zero map and expect the model's bytes for
+       that map. The clean cases map1_clean to map3_clean, sent through each
+       source fault, must decode to their payload.
+     - the ECO bench on the noisy cases at each map, and the ECO's mutants;
+       the model check, which shows that the noisy cases at maps 2 and 3
+       decode differently with a wrapping negation
+   * - E2
+     - The scan shift check reads the chain list written at stitching
+       (1,943 flip-flops in the chain). After the ECO the chain that takes
+       the two new flip-flops has 1,945, so the check fails, or finds no
+       list in a fresh ECO build folder.
+     - medium
+     - The ECO writes its own chain list, and the check reads it on the
+       ECO's netlist. The two flip-flops join a chain next to the nearest
+       u_regs flip-flop, not at a chain end 1 mm away.
+     - make check-scan on the ECO build with the ECO's chain list
+   * - E3
+     - A sign-off configuration for the ECO that kept the release's design
+       description would run bench, coverage, mutants and the RTL
+       comparison on the frozen RTL, which reads 0 at 0x0F while the ECO's
+       netlist returns INPUT_MAP, and nothing would make it include the
+       locked limits.
+     - medium
+     - tcm_chip_eco1 names a design description of the patched copy and
+       includes the locked signoff/tcm_chip_eco1.limits.toml, whose limits
+       equal release 1.1's and whose inclusion the lock check enforces.
+     - sign-off run of tcm_chip_eco1, with its lock and rtl checks
+   * - E4
+     - The register test writes 0xFD to 0x0F as an unmapped address while
+       SOFT_RESET is 1. After the ECO that sets SWAP_IQ, the read-back
+       fails, and the test's later short stream decodes swapped symbols.
+     - low
+     - The patched bench moves the unmapped-address case to 0x10 and up,
+       adds INPUT_MAP to the read-write and reserved-bit checks, and leaves
+       it at 0.
+     - the ECO bench's register test (``test=registers``)
+
+Also taken into the plan: with both bits set the chip computes (Q, -I), and
+the register's description says which source fault that undoes (Q negated,
+then I and Q exchanged). The bench checks that rst_n clears INPUT_MAP and
+that the soft reset and BIST keep it, and that the first symbol popped after
+the soft reset ends is mapped, since the write of INPUT_MAP comes one SPI
+frame, about 110 core cycles, before the write that clears SOFT_RESET. Every
+project check runs on the ECO's build as well as on release 1.1's. The ECO
+has a build folder of its own, so release 1.1's views are not overwritten.
+The INPUT_MAP nets go round the SRAM strips, about 1.5 to 1.7 mm, and their
+repair buffers stay outside the exclusive regions.
