@@ -193,3 +193,4 @@ clean:
 # stages after global placement, then GDS, hand-off views and the project's own checks
 include flow/backend.mk
 include flow/finish.mk
+include eco/eco1.mk

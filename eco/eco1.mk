@@ -1,0 +1,60 @@
+# ECO 1, the input symbol map: the patched copy of the RTL and bench,
+# included by the top Makefile
+
+.PHONY: eco1-src eco1-synth eco1
+
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(wildcard eco/eco1/*.patch)
+
+# The frozen RTL and bench are copied and the patches applied to the copy.
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/* tb/models/*)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	sed -e 's|^rtl/|$(ECO1_SRC)/rtl/|' rtl/files.f > $(ECO1_SRC)/files.f
+	touch $@
+
+eco1-src: $(ECO1_SRC)/patched
+
+# resynthesis of the patched copy, with the release's script and constraints
+ECO1_STAMPS := $(ECO1)/stamps
+ECO1_LOGS := $(ECO1)/logs
+ECO1_NETLIST := $(ECO1)/synth/tcm_chip.v
+
+$(ECO1_STAMPS)/synth.sum: $(ECO1_SRC)/patched FORCE
+	@mkdir -p $(ECO1_STAMPS)
+	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS) $(DONT_USE_CELLS)"; \
+	   sha256sum $(ECO1_SRC)/files.f $(shell sed -e 's|//.*||' $(ECO1_SRC)/files.f 2>/dev/null) $(SYNTH_SCRIPT) $(SDC) $(KIT_VIEWS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the ECO synthesis changed"; fi
+
+$(ECO1_NETLIST): $(ECO1_STAMPS)/synth.sum
+	@mkdir -p $(ECO1)/synth $(ECO1_LOGS)
+	$(call synthesize,$(ECO1_SRC)/files.f,$(SDC),$(ECO1)/synth,$(ECO1_LOGS)/synth.log)
+
+eco1-synth: $(ECO1_NETLIST)
+
+# The patch: the changed cones of the new netlist as edits of the release's
+# routed netlist
+ECO1_LIBS := $(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)
+
+$(ECO1)/edits.tcl: $(BUILD)/final.v $(ECO1_NETLIST) flow/eco_cones.py
+	@mkdir -p $(ECO1_LOGS)
+	python3 flow/eco_cones.py --routed $(BUILD)/final.v --new $(ECO1_NETLIST) --lib $(ECO1_LIBS) \
+	    --scan-cell sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --ignore 'scan_out*' --prefix eco1_ \
+	    --tcl $@ --report $(ECO1)/edits.txt > $(ECO1_LOGS)/edits.log 2>&1 || { tail -5 $(ECO1_LOGS)/edits.log; exit 1; }
+
+# The ECO stage on the release's routed database, in a session of its own
+$(ECO1_STAMPS)/eco.sum: $(ECO1)/edits.tcl $(BUILD)/9_eco.odb FORCE
+	@mkdir -p $(ECO1_STAMPS)
+	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS)"; \
+	   sha256sum $(ECO1)/edits.tcl $(BUILD)/9_eco.odb $(SCAN_CHAINS) $(SDC) $(BACKEND_COMMON) flow/clock_nets.tcl flow/eco_patch.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the ECO stage changed"; fi
+
+$(ECO1)/eco1.odb: $(ECO1_STAMPS)/eco.sum
+	FLOW_BUILD=$(ECO1) ECO_STAGE=eco1 ECO_START_DB=$(BUILD)/9_eco.odb ECO_EDITS=$(ECO1)/edits.tcl \
+	    ECO_CHAINS_IN=$(SCAN_CHAINS) $(call layout,flow/eco_patch.tcl,$(ECO1_LOGS)/eco1.log)
+
+$(ECO1)/final.def $(ECO1)/final.v $(ECO1)/scan_chains.txt: $(ECO1)/eco1.odb
+
+eco1: $(ECO1)/eco1.odb
