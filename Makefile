@@ -46,7 +46,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/procs.tcl
 all: place reports check-floorplan
 
 # the flow through global placement and its checks
-ci: function unit place reports check-floorplan check-floorplan-test early equiv equiv-test
+ci: function eco1-function unit place reports check-floorplan check-floorplan-test early equiv equiv-test
 
 # unit benches of tests/unit
 unit:

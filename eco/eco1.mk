@@ -1,7 +1,7 @@
 # ECO 1, the input symbol map: the patched copy of the RTL and bench,
 # included by the top Makefile
 
-.PHONY: eco1-src eco1-synth eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
@@ -38,23 +38,58 @@ eco1-synth: $(ECO1_NETLIST)
 # routed netlist
 ECO1_LIBS := $(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)
 
-$(ECO1)/edits.tcl: $(BUILD)/final.v $(ECO1_NETLIST) flow/eco_cones.py
+# The release's layout comes from the top Makefile's build folder.
+RELEASE := $(BUILD)
+
+$(ECO1)/edits.tcl: $(RELEASE)/final.v $(ECO1_NETLIST) flow/eco_cones.py
 	@mkdir -p $(ECO1_LOGS)
-	python3 flow/eco_cones.py --routed $(BUILD)/final.v --new $(ECO1_NETLIST) --lib $(ECO1_LIBS) \
+	python3 flow/eco_cones.py --routed $(RELEASE)/final.v --new $(ECO1_NETLIST) --lib $(ECO1_LIBS) \
 	    --scan-cell sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --ignore 'scan_out*' --prefix eco1_ \
 	    --tcl $@ --report $(ECO1)/edits.txt > $(ECO1_LOGS)/edits.log 2>&1 || { tail -5 $(ECO1_LOGS)/edits.log; exit 1; }
 
 # The ECO stage on the release's routed database, in a session of its own
-$(ECO1_STAMPS)/eco.sum: $(ECO1)/edits.tcl $(BUILD)/9_eco.odb FORCE
+$(ECO1_STAMPS)/eco.sum: $(ECO1)/edits.tcl $(RELEASE)/9_eco.odb FORCE
 	@mkdir -p $(ECO1_STAMPS)
 	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS)"; \
-	   sha256sum $(ECO1)/edits.tcl $(BUILD)/9_eco.odb $(SCAN_CHAINS) $(SDC) $(BACKEND_COMMON) flow/clock_nets.tcl flow/eco_patch.tcl; } > $@.new
+	   sha256sum $(ECO1)/edits.tcl $(RELEASE)/9_eco.odb $(RELEASE)/scan_chains.txt $(SDC) $(BACKEND_COMMON) flow/clock_nets.tcl flow/eco_patch.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the ECO stage changed"; fi
 
 $(ECO1)/eco1.odb: $(ECO1_STAMPS)/eco.sum
-	FLOW_BUILD=$(ECO1) ECO_STAGE=eco1 ECO_START_DB=$(BUILD)/9_eco.odb ECO_EDITS=$(ECO1)/edits.tcl \
-	    ECO_CHAINS_IN=$(SCAN_CHAINS) $(call layout,flow/eco_patch.tcl,$(ECO1_LOGS)/eco1.log)
+	FLOW_BUILD=$(ECO1) ECO_STAGE=eco1 ECO_START_DB=$(RELEASE)/9_eco.odb ECO_EDITS=$(ECO1)/edits.tcl \
+	    ECO_CHAINS_IN=$(RELEASE)/scan_chains.txt $(call layout,flow/eco_patch.tcl,$(ECO1_LOGS)/eco1.log)
 
 $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/scan_chains.txt: $(ECO1)/eco1.odb
 
 eco1: $(ECO1)/eco1.odb
+
+# GDS, hand-off views and the project's checks of the ECO's layout
+ECO1_FINISH = $(MAKE) --no-print-directory -f eco/eco1_finish.mk
+
+eco1-gds: $(ECO1)/eco1.odb
+	$(ECO1_FINISH) gds
+
+eco1-handoff: eco1-gds
+	$(ECO1_FINISH) handoff
+
+eco1-checks: eco1-handoff
+	$(ECO1_FINISH) -k finish-checks
+
+eco1-tests: eco1-handoff
+	$(ECO1_FINISH) -k finish-tests
+
+# LEF and Liberty views of release 1.2, held to the built ones by sign-off
+eco1-handoff-copy: eco1-handoff
+	mkdir -p handoff/eco1
+	cp $(ECO1)/handoff/tcm_chip.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1)/handoff/tcm_chip_$(corner).lib) handoff/eco1/
+
+# Sign-off of the ECO and the project's checks on its layout
+eco1-signoff: $(ECO1_NETLIST) eco1-handoff
+	status=0; \
+	signoff run signoff/tcm_chip_eco1.toml -D build=$(ECO1) $(SIGNOFF_ARGS) --out build/signoff/tcm_chip_eco1 || status=1; \
+	$(ECO1_FINISH) -k finish-checks finish-tests || status=1; \
+	exit $$status
+
+# The patched RTL against its bench, in CI: lock, design description, every
+# bench run
+eco1-function: $(ECO1_SRC)/patched
+	signoff run signoff/tcm_chip_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)

@@ -335,7 +335,8 @@ finish-tests: check-clocks-test check-clock-ir-test check-ir-test check-handoff-
     check-utilization-test check-scan-test
 
 # Everything from the RTL to the GDS, sign-off and the project's own
-# checks. The IR check reads sign-off's ir files, so it runs after it.
+# checks, for release 1.1's layout and then for ECO 1's. The IR check reads
+# sign-off's ir files, so it runs after it.
 # Sign-off's [files] follow BUILD where its configuration has a [vars]
 # entry named build. SIGNOFF_ARGS passes more options, such as --record.
 SIGNOFF_VARS = $(if $(shell grep -s '^build *=' signoff/tcm_chip.toml),-D build=$(BUILD))
@@ -344,4 +345,5 @@ signoff: $(NETLIST) $(BUILD)/final.gds handoff
 	status=0; \
 	signoff run signoff/tcm_chip.toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k --no-print-directory finish-checks finish-tests || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
