@@ -1,0 +1,128 @@
+include = ["signoff/tcm_chip_eco1.limits.toml", "signoff/tcm_chip.crossings.toml"]
+design = "eco/eco1/design.json"
+
+# ECO 1 (release 1.2): the input symbol map, patched into release 1.1's
+# routed layout. The design description names the patched copy of the RTL
+# and bench, which make eco1-src writes.
+
+# the build folder of the layout under judgement: -D build=...
+[vars]
+build = "build/eco1"
+
+[files]
+synth = "$build/synth/tcm_chip.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# one constraints file for every mode; SIGNOFF_MODE selects the mode
+[[mode]]
+name = "func"
+sdc = ["constraints/tcm_chip.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tcm_chip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcm_chip.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_port_check.sv", "tb/models/symbol_buffer_check.sv"]
+
+# the pad ring's corner cells and bond pads, which the RTL does not hold
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "flow/views/bondpad_70x70.lib", typical = "flow/views/bondpad_70x70.lib", fast = "flow/views/bondpad_70x70.lib" }
+model = ["scripts/xcheck/physical_cells.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/models/sram_port_check.sv"]
+
+# the pads' views beside the cells'
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the port B clock of func: link_clk behind the AND gate of the glitch-free mux
+[[timing.clock]]
+name = "link_portb_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+# output pads at the board's load
+[[timing.macro_pin]]
+name = ["u_pad_link_out_clk/pad", "u_pad_link_out_valid/pad", "u_pad_link_out_data_*/pad", "u_pad_link_in_ready/pad",
+        "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the board's 5 pF at every output, which the port budgets assume, lies above the output pads' Liberty limits (0.66 to 4.2 pF and 1.2 ns) and inside their delay tables, and the slew that it gives is in the timing of each output"
+
+# hand-off views of release 1.2 kept in handoff/eco1/, copied there by make
+# eco1-handoff-copy from the ECO's build
+[[rebuilt]]
+committed = "handoff/eco1/tcm_chip.lef"
+built = "$build/handoff/tcm_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/tcm_chip_*.lib"
+built = "$build/handoff/tcm_chip_*.lib"
+
+# The ECO starts from release 1.1's routed layout, built by the same make.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  "rebuffer6265", "rebuffer6268", "rebuffer6270", "u_core._1355_", "u_core.u_spi._244_",
+  "u_core.u_spi._249_", "u_core.u_spi._250_", "u_core.u_spi._251_", "u_core.u_spi._252_",
+  "u_core.u_spi._254_", "u_core.u_spi._255_", "u_core.u_spi._257_", "u_core.u_spi._258_",
+  "u_core.u_spi._259_", "u_core.u_spi._260_", "u_core.u_spi._265_", "u_core.u_spi._266_",
+  "u_core.u_spi._267_", "u_core.u_spi._268_", "u_core.u_spi._269_", "u_core.u_spi._270_",
+  "u_core.u_spi._271_", "u_core.u_splitter._1372_", "u_core.u_splitter._1423_", "u_core.u_splitter._1463_",
+  "u_core.u_splitter._1464_", "u_core.u_splitter._1491_", "u_core.u_splitter._1492_",
+  "u_core.u_splitter._1500_", "u_core.u_splitter._1519_", "u_core.u_splitter._1520_",
+  "u_core.u_splitter._1543_", "u_core.u_splitter._1544_", "u_core.u_splitter._1567_",
+  "u_core.u_splitter._1589_", "u_core.u_splitter._1590_", "u_core.u_splitter._1613_",
+  "u_core.u_splitter._1614_", "u_core.u_splitter._1636_", "u_core.u_splitter._1658_",
+  "u_core.u_splitter._1659_"
+]
+reason = "the cells that the ECO removes, each because it only fed the next state of a register that the patch changes: the read multiplexer of the SPI read register's bits 0 and 1 (u_core.u_spi cells), which now also selects INPUT_MAP at 0x0F, the last stages of the splitter's step word bits 30 to 39 (u_core.u_splitter cells), which now take the mapped symbol, and the buffers and the inverter (rebuffer cells, u_core._1355_) that lay only between them; the new logic is added beside them (flow/eco_cones.py lists each in build/eco1/edits.txt), and no other start cell moves or changes size"
+
+# The ECO's own targets, derived from the patch's size in the specification
+# (section ECO 1)
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
