@@ -1,7 +1,7 @@
 # ECO 1, the input symbol map: the patched copy of the RTL and bench,
 # included by the top Makefile
 
-.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff
+.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff eco1-image
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
@@ -93,3 +93,10 @@ eco1-signoff: $(ECO1_NETLIST) eco1-handoff
 # bench run
 eco1-function: $(ECO1_SRC)/patched
 	signoff run signoff/tcm_chip_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)
+
+# picture of the ECO's layout with its cells marked, for the run record
+$(ECO1)/eco1_cells.png: $(ECO1)/eco1.odb $(RELEASE)/final.def scripts/eco_image.py
+	python3 scripts/eco_image.py --start $(RELEASE)/final.def --final $(ECO1)/final.def --patch $(ECO1)/edits.txt \
+	    --lef $(MACRO_LEFS) --title "ECO 1 on release 1.1's layout, $(LAYOUT_RUN)" --out $@
+
+eco1-image: $(ECO1)/eco1_cells.png
