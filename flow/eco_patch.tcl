@@ -212,15 +212,41 @@ proc nearest_register {inst} {
     return $best
 }
 
+# The clock comes from the nearest register of the module whose leaf still
+# has room under the fanout limit of 8.
+proc clock_source {inst} {
+    regexp {^(.*)\.[^.]+$} [$inst getName] -> module
+    lassign [dict get $::targets $inst] x y
+    set best ""
+    set best_distance 1e18
+    foreach other [[ord::get_db_block] getInsts] {
+        if {![string match "$module.*" [$other getName]] || $other in $::new_registers} continue
+        set clock [$other findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[llength [loads_of [$clock getNet]]] >= $::fanout_limit} continue
+        lassign [cell_center $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco: no clock leaf of $module has room for [$inst getName]" }
+    return $best
+}
+
 set previous ""
 foreach inst $new_registers {
     set neighbour [expr {$previous eq "" ? [nearest_register $inst] : $previous}]
-    foreach pin {CLK SCE RESET_B} {
+    foreach pin {SCE RESET_B} {
         [$inst findITerm $pin] disconnect
         set net [[$neighbour findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
         dict set touched $net 1
     }
+    set clock [[[clock_source $inst] findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock
+    dict set touched $clock 1
 
     # chain: neighbour -> inst -> the cell that followed the neighbour. The
     # hop may pass hold buffers, which then stay in front of the new flop.
