@@ -194,3 +194,4 @@ clean:
 include flow/backend.mk
 include flow/finish.mk
 include eco/eco1.mk
+include tests/formal/formal.mk
