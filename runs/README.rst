@@ -170,3 +170,10 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 41,888 placed / 718,541 um2 (52.3%)
      - 2026-12-24_clock_skew.rst
+
+Runs on the RTL alone have none of the table's figures and are listed here:
+
+* 2026-12-25 00:01, RTL c89ae8b (frozen), proofs of commit 15f0af1: property
+  proofs of the five mutants that survived run r2, each proved on its unit
+  and failing on its mutated copy, 16 of 16 checks as expected (``make
+  mutant-proofs``, 2026-12-25_mutant_proofs.rst)
