@@ -282,9 +282,12 @@ def check_input_map():
     check("an erased coordinate is not mapped", all(model.map_symbol(None, m) is None for m in range(4)))
 
     for case in gen_cases.ECO1_CASES:
+        symbols, _, output = gen_cases.build(case)
+        unmapped_first = [symbols[0]] + [model.map_symbol(s, case.input_map) for s in symbols[1:]]
+        check(f"{case.name} shows a first symbol that skips the map",
+              model.decode_stream(unmapped_first, case.rate, case.length) != output)
         if case.faulty_source:
             continue
-        symbols, _, output = gen_cases.build(case)
         low_i = sum(i == -16 for i, _ in symbols)
         low_q = sum(q == -16 for _, q in symbols)
         plain = model.decode_stream(symbols, case.rate, case.length)
