@@ -84,10 +84,16 @@ Open items
   after the mean of its registers, since the buffers that brought the port
   B registers in line also delay the macro's clock. Sign-off timing of the
   BIST paths passes.
-* Three mutants of the all draw survive: the endless stream's byte limit at
-  2^31 - 1, which no bench run reaches, the subset metrics' reset and one
-  ACS row's reset bypass. Each has a property proof on the RTL, not an
-  equivalence proof, and the proofs are not in the repository.
+* Five mutants survive the sign-off draw, three of the all draw (the endless
+  stream's byte limit at 2^31 - 1, which no bench run reaches, the subset
+  metrics' reset and one ACS row's reset bypass) and two of the control
+  draw. Each now has a property proof behind ``make mutant-proofs`` (outside
+  CI, 600 s a proof), recorded in runs/2026-12-25_mutant_proofs.rst: every
+  property is proved on the frozen RTL of its unit and fails on the mutated
+  copy. Mutant 7 is caught only on a model whose byte counter is left free,
+  and mutant 91 only with load_last free while no word is offered, which the
+  splitter never drives. Sign-off's count stays 27 of 30 and 18 of 20,
+  because the proofs are not part of the sign-off run.
 * The east side drives ten outputs with two IOVDD and two IOVSS pads; no
   simultaneous-switching figure has been made.
 * The ECO stage's clock sizing loads the global routes' estimate after it
