@@ -329,10 +329,61 @@ reroute
 set rerouted [dict size $touched]
 
 # Repair on the extraction
-# Start cells keep their size and place, so repair can only add buffers.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+# Repair adds buffers and sizes cells, and moves, removes and rebuilds none.
+# A start cell that it sizes stays where it stands, so the new size is kept
+# only where it fits there: inside its row and region, clear of its
+# neighbours and of blockages. Elsewhere the old size comes back. Buffers
+# alone took 131 cells on the splitter's pop and FIFO multiplexer nets,
+# whose cells could not be sized.
+proc boxes_overlap {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
+
+proc box_of {object} {
+    set box [$object getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc box_inside {inner outer} {
+    expr {[lindex $inner 0] >= [lindex $outer 0] && [lindex $inner 1] >= [lindex $outer 1] && [lindex $inner 2] <= [lindex $outer 2] && [lindex $inner 3] <= [lindex $outer 3]}
+}
+
+proc fits_in_place {inst} {
+    set block [ord::get_db_block]
+    set box [box_of $inst]
+    set in_row 0
+    foreach row [$block getRows] {
+        if {[box_inside $box [box_of $row]]} { set in_row 1; break }
+    }
+    if {!$in_row} { return 0 }
+    foreach blockage [$block getBlockages] {
+        if {[boxes_overlap $box [box_of $blockage]]} { return 0 }
+    }
+    set group [$inst getGroup]
+    foreach region [$block getRegions] {
+        foreach boundary [$region getBoundaries] {
+            set area [box_of $boundary]
+            set member [expr {$group ne "NULL" && [lindex [$region getGroups] 0] eq $group}]
+            if {$member && ![box_inside $box $area]} { return 0 }
+            if {!$member && [boxes_overlap $box $area]} { return 0 }
+        }
+    }
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [string match sg13g2_fill_* [[$other getMaster] getName]]} continue
+        set other_box [box_of $other]
+        if {[lindex $other_box 1] >= [lindex $box 3] || [lindex $other_box 3] <= [lindex $box 1]} continue
+        if {[boxes_overlap $box $other_box]} { return 0 }
+        if {[[$other getMaster] isBlock]} {
+            set halo [$other getHalo]
+            if {$halo ne "NULL" && [boxes_overlap $box [list [expr {[lindex $other_box 0] - [$halo xMin]}] [expr {[lindex $other_box 1] - [$halo yMin]}] [expr {[lindex $other_box 2] + [$halo xMax]}] [expr {[lindex $other_box 3] + [$halo yMax]}]]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set resized_total 0
 # Slew, capacitance and fanout misses at cell pins. Macro and pad pins are
 # left out: the SRAM outputs carry a zero limit that no wire meets, and the
 # output pads face the board's load.
@@ -359,21 +410,61 @@ figure hold_wns_patched $hold
 write_db $build/${stage}_patched.odb
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 set last_electrical -1
-for {set round 1} {$round <= 3} {incr round} {
+set buffer_only 0
+for {set round 1} {$round <= 6} {incr round} {
     set electrical [electrical_misses]
     if {$setup >= $setup_margin && $hold >= $hold_margin && ($electrical == 0 || $electrical == $last_electrical)} break
     set last_electrical $electrical
     puts [format "eco round %d: setup %.3f hold %.3f, %d electrical misses" $round $setup $hold $electrical]
-    set before [llength [$block getInsts]]
     set touched [dict create]
     set known [dict create]
-    foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        dict set known [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    }
     remove_fillers
     global_route -start_incremental
     if {$electrical > 0} { repair_design }
     # Hold repair only where hold misses, so that the patch stays small.
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_cell_moves }
+    # Once sizing in place gains nothing more, start cells keep their size and
+    # the last misses get buffers.
+    if {$buffer_only} {
+        foreach inst [$block getInsts] {
+            if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+        }
+    }
+    if {$setup < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffer_removal -skip_gate_cloning \
+            -skip_pin_swap -skip_remap
+    }
     if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -hold_missed_only }
+    set kept 0
+    set restored 0
+    # Repair legalizes the cells that it sizes, so each start cell first
+    # goes back to where it stood.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name] || ![dict exists $known $name]} continue
+        lassign [dict get $known $name] master location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+        }
+        if {$master eq [$inst getMaster]} continue
+        if {[fits_in_place $inst]} {
+            incr kept
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+            }
+        } else {
+            # kept at its size from now on, so that the next round buffers
+            $inst swapMaster $master
+            $inst setDoNotTouch 1
+            incr restored
+        }
+    }
+    incr resized_total $kept
+    puts "eco round $round: $kept start cells sized in place, $restored sizes taken back for want of room"
     set fresh {}
     foreach inst [$block getInsts] {
         if {![dict exists $known [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -385,6 +476,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     puts "eco round $round: [llength $fresh] cells added by repair"
+    if {$kept == 0 && [llength $fresh] == 0} { set buffer_only 1 }
     legalize
     reroute
     incr rerouted [dict size $touched]
@@ -394,6 +486,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+figure start_cells_resized $resized_total
 figure rerouted_nets $rerouted
 figure electrical_misses [electrical_misses]
 figure setup_wns $setup
