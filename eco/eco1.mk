@@ -63,7 +63,10 @@ $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/scan_chains.txt: $(ECO1)/eco1.odb
 eco1: $(ECO1)/eco1.odb
 
 # GDS, hand-off views and the project's checks of the ECO's layout
-ECO1_FINISH = $(MAKE) --no-print-directory -f eco/eco1_finish.mk
+# Sign-off's output folder goes on the command line, because flow/finish.mk
+# sets the release's.
+ECO1_SIGNOFF := build/signoff/tcm_chip_eco1
+ECO1_FINISH = $(MAKE) --no-print-directory -f eco/eco1_finish.mk SIGNOFF_OUT=$(ECO1_SIGNOFF)
 
 eco1-gds: $(ECO1)/eco1.odb
 	$(ECO1_FINISH) gds
@@ -85,7 +88,7 @@ eco1-handoff-copy: eco1-handoff
 # Sign-off of the ECO and the project's checks on its layout
 eco1-signoff: $(ECO1_NETLIST) eco1-handoff
 	status=0; \
-	signoff run signoff/tcm_chip_eco1.toml -D build=$(ECO1) $(SIGNOFF_ARGS) --out build/signoff/tcm_chip_eco1 || status=1; \
+	signoff run signoff/tcm_chip_eco1.toml -D build=$(ECO1) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF) || status=1; \
 	$(ECO1_FINISH) -k finish-checks finish-tests || status=1; \
 	exit $$status
 

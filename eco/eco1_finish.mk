@@ -1,6 +1,7 @@
 # Finishing of the ECO 1 layout: the release's GDS, hand-off and check rules
 # of flow/finish.mk, on the ECO's build folder. The top Makefile runs it
-# (make eco1-signoff), with the kit's views in its environment.
+# (make eco1-signoff), with the kit's views in its environment and sign-off's
+# output folder on the command line.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -17,7 +18,6 @@ BUILD := build/eco1
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 FINAL_DB := $(BUILD)/eco1.odb
-SIGNOFF_OUT := build/signoff/tcm_chip_eco1
 
 define stamp
 	@mkdir -p $(STAMPS)

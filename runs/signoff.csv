@@ -25,4 +25,5 @@ tcm_chip_eco1,period_ns,7.2727
 tcm_chip_eco1,power_mw,42.2851
 tcm_chip_eco1,setup_slack_ns,0.116652
 tcm_chip_eco1,synth_cells,31928
+tcm_chip_eco1,timed_endpoints,51679
 tcm_chip_eco1,wire_length_um,3.37955e+06
