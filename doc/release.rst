@@ -1,5 +1,83 @@
-Stratford-TCMD release 1.1
-==========================
+Stratford-TCMD release notes
+============================
+
+Release 1.2
+-----------
+
+Release 1.2 adds the input symbol map: register 0x0F INPUT_MAP undoes a
+demodulator's exchanged I and Q (SWAP_IQ) or inverted spectrum (NEGATE_Q)
+before decoding. With INPUT_MAP = 0 the chip behaves as release 1.1. The
+change is an ECO on release 1.1's routed layout, not a new implementation:
+the RTL and bench changes are patches in eco/eco1 that the build applies to
+a copy, the release's RTL, bench and flow stay as they were, and the ECO
+stage (flow/eco_cones.py, flow/eco_patch.tcl) works in build/eco1 from the
+release's routed database of the same make. Its sign-off configuration is
+signoff/tcm_chip_eco1.toml, and its hand-off views are made by ``make
+eco1-handoff``; the LEF and Liberty views are kept in handoff/eco1.
+
+Verdict
+~~~~~~~
+
+Run r3 built a clean checkout of commit f667f09 from an empty folder:
+release 1.1's flow, whose final DEF came out byte for byte as in run r2
+(sha256 578b74bf...), then the ECO. The ECO's figures were recorded with
+``signoff run --record``, and ``make signoff SIGNOFF_ARGS=--release`` ran
+sign-off and the project's checks on both layouts::
+
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF FAIL tcm_chip_eco1: 30 passed; failed: goals; not applicable: lock, levels, faults
+
+Release 1.2 is therefore not signed off. The ECO's own size goals are
+missed: 129 cells added against 120 and 472 nets rerouted against 250.
+Everything else passed, frozen and equivalence included. The patch alone
+adds 88 cells and reroutes 230 nets, inside both goals. The rest is the
+repair that closes setup, because the map can only read the FIFO data
+behind the release's pop logic late in the cycle; the cause and five
+attempts are recorded in runs/2026-12-25_eco1.rst and stand in
+signoff/pending. The first make signoff of run r3 also failed the ECO's
+record check, for a figure (timed_endpoints) that the record run had not
+written, and its IR maps, which read release 1.1's instance power; both
+were mended (commit 0f5ad43) and ``make eco1-signoff
+SIGNOFF_ARGS=--release`` ran again on the same build.
+
+Main figures
+~~~~~~~~~~~~
+
+===========================  ============================================
+item                         run r3
+===========================  ============================================
+setup slack                  +0.117 ns (slow, func and bist), +3.18 ns (slow, shift)
+hold slack                   +0.078 ns (fast, every mode)
+through the new logic        +0.336 ns setup (slow) into the step word
+core clock                   insertion 2.50 ns, skew 0.503 ns (slow, func and bist), 0.505 ns (shift)
+die, outline, pins           those of release 1.1 (frozen)
+ECO size                     129 cells added, 41 removed, 24 sized in place, none moved, 472 nets rerouted
+utilization                  52.4% of the core beside SRAMs, halos, keep-out
+power at the virus workload  42.3 mW (typical corner)
+IR drop                      4.95 mV VDD, 3.64 mV VSS at 1.25 times; 3.53 mV at virus power
+throughput                   13.05 core cycles per 4D symbol
+mutants                      27 of 30 (90%), control 18 of 20, patched RTL
+coverage                     99.7% of lines, 99.4% of branches
+scan chains                  1,943, 1,943 and 1,945 flip-flops
+===========================  ============================================
+
+Open items
+~~~~~~~~~~
+
+* The ECO's size goals (above), listed in signoff/pending.
+* Sign-off's mutant draw on the patched RTL placed no mutant in the map or
+  the INPUT_MAP register; its survivors are release 1.1's five. The bench's
+  new checks were seen to fail on faults planted by hand in a copy of the
+  RTL (no saturation, negation before the swap, the two bits exchanged, the
+  first symbol after the soft reset unmapped, INPUT_MAP writable outside
+  soft reset, cleared by the soft reset or BIST, kept through rst_n).
+* The bench's twelve runs take about 40 s in all, at the edge of the
+  bench's time aim; sign-off notes runs over 40 s.
+* Release 1.1's open items stand, since the ECO changes none of them.
+
+
+Release 1.1
+-----------
 
 Release 1.1 is commit d9d2aa6, whose layout was built from a clean checkout
 of commit 2c731d9 (run r2); commit d9d2aa6 adds the Liberty views of that
@@ -10,7 +88,7 @@ and the clock check, the one open item of 1.0, passes. The RTL and every
 stage before the ECO are those of release 1.0.
 
 Verdict
--------
+~~~~~~~
 
 The chip was built from an empty build folder from synthesis to GDS and
 hand-off views. On that build the sign-off figures were recorded with
@@ -30,7 +108,7 @@ cells, and it does not count 873 markers of a recommended rule (Pad.fR)
 inside the pad cells, where the kit's bond pad meets the I/O cell's pin.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 ===========================  ============================================
 item                         run r2
@@ -49,7 +127,7 @@ coverage                     99.7% of lines, 99.4% of branches
 ===========================  ============================================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes every view to build/flow/handoff from the final
 database, and ``make check-handoff`` reads them back together.
@@ -78,7 +156,7 @@ committed LEF and Liberty views are held equal to the rebuilt ones by
 sign-off's rebuilt check (4 of 4 in run r2).
 
 Open items
-----------
+~~~~~~~~~~
 
 * In bist and shift the reorder macro's port B clock comes up to 0.093 ns
   after the mean of its registers, since the buffers that brought the port

@@ -170,6 +170,16 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 41,888 placed / 718,541 um2 (52.3%)
      - 2026-12-24_clock_skew.rst
+   * - 2026-12-25 01:45
+     - c89ae8b with eco/eco1 (commit f667f09), run r3
+     - release of both layouts: release 1.1 again SIGNOFF PASS (final DEF byte for byte as in r2); ECO 1 fails only its own size goals (129 cells added, 472 nets rerouted)
+     - +0.117 (sign-off, ECO)
+     - 0.0
+     - +0.078 (sign-off, ECO)
+     - not run again (incremental ECO routing)
+     - 0 (DRC and LVS pass)
+     - 41,976 placed / 719,509 um2 (52.4%)
+     - 2026-12-25_eco1.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 
