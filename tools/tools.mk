@@ -15,6 +15,14 @@ layout = $(LAYPNR) -exit $(1) > $(2) 2>&1
 # the tools' own files that a stage reads
 SYNTH_SCRIPT := tools/synth.tcl
 
+# simulator
+POPPY ?= poppy
+
+# one bench run from the project's root: $(call bench_sim,FILELIST,TOP,PLUSARGS,LOG)
+# The kit's cell models run without their specify blocks. The simulator exits
+# with 1 on $error or a failed assertion.
+bench_sim = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
+
 # equivalence of a layout stage with the RTL
 EQCHECK ?= eqcheck
 

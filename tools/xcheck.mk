@@ -1,7 +1,5 @@
 # Four-state simulation of a netlist, included by flow/finish.mk
 
-POPPY ?= poppy
-
 # $(call xcheck_sim,FILELIST,TOP,LOG): the kit's cell models without their
 # specify blocks, so that the netlist runs from X with zero delays.
 # FUNCTIONAL picks the SRAMs' behavioural models.
