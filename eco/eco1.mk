@@ -103,3 +103,6 @@ $(ECO1)/eco1_cells.png: $(ECO1)/eco1.odb $(RELEASE)/final.def scripts/eco_image.
 	    --lef $(MACRO_LEFS) --title "ECO 1 on release 1.1's layout, $(LAYOUT_RUN)" --out $@
 
 eco1-image: $(ECO1)/eco1_cells.png
+
+# planted faults of the new logic against their bench runs, outside CI
+include eco/eco1_faults.mk
