@@ -14,6 +14,11 @@ layout = $(LAYPNR) -exit $(1) > $(2) 2>&1
 
 # the tools' own files that a stage reads
 SYNTH_SCRIPT := tools/synth.tcl
+CONE_SYNTH_SCRIPT := tools/cone_synth.tcl
+
+# resynthesis of one ECO cone against its timing budget:
+# $(call synthesize_cone,CONE,SDC,NETLIST,LOG)
+synthesize_cone = $(GATESYN) $(CONE_SYNTH_SCRIPT) $(1) $(2) $(3) > $(4) 2>&1
 
 # simulator
 POPPY ?= poppy
