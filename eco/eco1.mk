@@ -1,7 +1,7 @@
 # ECO 1, the input symbol map: the patched copy of the RTL and bench,
 # included by the top Makefile
 
-.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff eco1-image
+.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff eco1-image eco1-nets
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
@@ -41,10 +41,33 @@ ECO1_LIBS := $(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)
 # The release's layout comes from the top Makefile's build folder.
 RELEASE := $(BUILD)
 
-$(ECO1)/edits.tcl: $(RELEASE)/final.v $(ECO1_NETLIST) flow/eco_cones.py
-	@mkdir -p $(ECO1_LOGS)
-	python3 flow/eco_cones.py --routed $(RELEASE)/final.v --new $(ECO1_NETLIST) --lib $(ECO1_LIBS) \
-	    --scan-cell sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --ignore 'scan_out*' --prefix eco1_ \
+ECO1_CONES := $(ECO1)/cones
+ECO1_CONE_ARGS = --routed $(RELEASE)/final.v --new $(ECO1_NETLIST) --lib $(ECO1_LIBS) \
+    --scan-cell sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --ignore 'scan_out*' --prefix eco1_ --rewire-depth 6
+
+# First the copied cones, each as a module of its own, then their timing
+# budgets on the release's routed database, their resynthesis against those
+# budgets, and the edits with the resynthesised cones in place.
+$(ECO1_CONES)/copied: $(RELEASE)/final.v $(ECO1_NETLIST) flow/eco_cones.py
+	rm -rf $(ECO1_CONES) && mkdir -p $(ECO1_CONES) $(ECO1_LOGS)
+	python3 flow/eco_cones.py $(ECO1_CONE_ARGS) --tcl $(ECO1_CONES)/copied.tcl --report $(ECO1_CONES)/copied.txt \
+	    --write-cones $(ECO1_CONES) > $(ECO1_LOGS)/cones.log 2>&1 || { tail -5 $(ECO1_LOGS)/cones.log; exit 1; }
+	touch $@
+
+$(ECO1_CONES)/budgets: $(ECO1_CONES)/copied $(RELEASE)/9_eco.odb flow/eco_arrivals.tcl
+	FLOW_BUILD=$(ECO1_CONES) ECO_START_DB=$(RELEASE)/9_eco.odb ECO_START_SPEF=$(RELEASE)/9_eco.slow.spef \
+	    ECO_CONES=$(ECO1_CONES) $(call layout,flow/eco_arrivals.tcl,$(ECO1_LOGS)/budgets.log) || { tail -5 $(ECO1_LOGS)/budgets.log; exit 1; }
+	touch $@
+
+$(ECO1_CONES)/resynthesised: $(ECO1_CONES)/budgets $(CONE_SYNTH_SCRIPT)
+	for ports in $(ECO1_CONES)/*.ports; do \
+	    cone=$${ports%.ports}; \
+	    $(call synthesize_cone,$$cone.v,$$cone.sdc,$$cone.syn.v,$$cone.syn.log) || { tail -5 $$cone.syn.log; exit 1; }; \
+	done
+	touch $@
+
+$(ECO1)/edits.tcl: $(ECO1_CONES)/resynthesised
+	python3 flow/eco_cones.py $(ECO1_CONE_ARGS) --read-cones $(ECO1_CONES) \
 	    --tcl $@ --report $(ECO1)/edits.txt > $(ECO1_LOGS)/edits.log 2>&1 || { tail -5 $(ECO1_LOGS)/edits.log; exit 1; }
 
 # The ECO stage on the release's routed database, in a session of its own
@@ -86,7 +109,7 @@ eco1-handoff-copy: eco1-handoff
 	cp $(ECO1)/handoff/tcm_chip.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1)/handoff/tcm_chip_$(corner).lib) handoff/eco1/
 
 # Sign-off of the ECO and the project's checks on its layout
-eco1-signoff: $(ECO1_NETLIST) eco1-handoff
+eco1-signoff: $(ECO1_NETLIST) eco1-handoff eco1-nets
 	status=0; \
 	signoff run signoff/tcm_chip_eco1.toml -D build=$(ECO1) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF) || status=1; \
 	$(ECO1_FINISH) -k finish-checks finish-tests || status=1; \
@@ -96,6 +119,13 @@ eco1-signoff: $(ECO1_NETLIST) eco1-handoff
 # bench run
 eco1-function: $(ECO1_SRC)/patched
 	signoff run signoff/tcm_chip_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)
+
+# The nets whose wires the ECO changed, sorted into new nets, nets whose pins
+# changed and ripped-up neighbours, for the run record
+$(ECO1)/nets.txt: $(ECO1)/eco1.odb $(RELEASE)/final.def scripts/eco_nets.py
+	python3 scripts/eco_nets.py --start $(RELEASE)/final.def --final $(ECO1)/final.def --out $@
+
+eco1-nets: $(ECO1)/nets.txt
 
 # picture of the ECO's layout with its cells marked, for the run record
 $(ECO1)/eco1_cells.png: $(ECO1)/eco1.odb $(RELEASE)/final.def scripts/eco_image.py

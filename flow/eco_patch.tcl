@@ -327,6 +327,7 @@ proc reroute {} {
 }
 reroute
 set rerouted [dict size $touched]
+set patch_nets $touched
 
 # Repair on the extraction
 # Repair adds buffers and sizes cells, and moves, removes and rebuilds none.
@@ -423,7 +424,24 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     remove_fillers
     global_route -start_incremental
-    if {$electrical > 0} { repair_design }
+    if {$electrical > 0} {
+        # Only the patch's nets are open to repair_design. Elsewhere it
+        # buffers the release's slew margins (SRAM outputs, tile 1), and the
+        # router then rips up the neighbours of those buffers.
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets $net]} continue
+            set open 0
+            foreach iterm [$net getITerms] {
+                if {![dict exists $start_cells [[$iterm getInst] getName]]} { set open 1; break }
+            }
+            if {$open} continue
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+        repair_design
+        foreach net $held { $net setDoNotTouch 0 }
+    }
     # Hold repair only where hold misses, so that the patch stays small.
     # Once sizing in place gains nothing more, start cells keep their size and
     # the last misses get buffers.

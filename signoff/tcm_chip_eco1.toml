@@ -102,20 +102,9 @@ built = "$build/handoff/tcm_chip_*.lib"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "rebuffer6265", "rebuffer6268", "rebuffer6270", "u_core._1355_", "u_core.u_spi._244_",
-  "u_core.u_spi._249_", "u_core.u_spi._250_", "u_core.u_spi._251_", "u_core.u_spi._252_",
-  "u_core.u_spi._254_", "u_core.u_spi._255_", "u_core.u_spi._257_", "u_core.u_spi._258_",
-  "u_core.u_spi._259_", "u_core.u_spi._260_", "u_core.u_spi._265_", "u_core.u_spi._266_",
-  "u_core.u_spi._267_", "u_core.u_spi._268_", "u_core.u_spi._269_", "u_core.u_spi._270_",
-  "u_core.u_spi._271_", "u_core.u_splitter._1372_", "u_core.u_splitter._1423_", "u_core.u_splitter._1463_",
-  "u_core.u_splitter._1464_", "u_core.u_splitter._1491_", "u_core.u_splitter._1492_",
-  "u_core.u_splitter._1500_", "u_core.u_splitter._1519_", "u_core.u_splitter._1520_",
-  "u_core.u_splitter._1543_", "u_core.u_splitter._1544_", "u_core.u_splitter._1567_",
-  "u_core.u_splitter._1589_", "u_core.u_splitter._1590_", "u_core.u_splitter._1613_",
-  "u_core.u_splitter._1614_", "u_core.u_splitter._1636_", "u_core.u_splitter._1658_",
-  "u_core.u_splitter._1659_"
+  "u_core.u_spi._254_", "u_core.u_spi._268_", "u_core.u_splitter._1543_", "u_core.u_splitter._1613_"
 ]
-reason = "the cells that the ECO removes, each because it only fed the next state of a register that the patch changes: the read multiplexer of the SPI read register's bits 0 and 1 (u_core.u_spi cells), which now also selects INPUT_MAP at 0x0F, the last stages of the splitter's step word bits 30 to 39 (u_core.u_splitter cells), which now take the mapped symbol, and the buffers and the inverter (rebuffer cells, u_core._1355_) that lay only between them; the new logic is added beside them (flow/eco_cones.py lists each in build/eco1/edits.txt), and no other start cell moves or changes size"
+reason = "the cells that the ECO removes, each because it only fed a gate input that the patch feeds anew: an and4 and a nand2 of the read multiplexer of the SPI read register's bits 0 and 1 (u_core.u_spi cells), whose entry at 0x0F now selects INPUT_MAP, and a nor2 and a nor2b in front of the step word bits 34 and 37 (u_core.u_splitter cells), which now take the mapped symbol; the new logic is added beside them (flow/eco_cones.py lists each in build/eco1/edits.txt), and no other start cell moves, and none changes size but where the new size fits in place"
 
 # The ECO's own targets, derived from the patch's size in the specification
 # (section ECO 1)
