@@ -8,9 +8,11 @@ that kind are now committed as eight patches in eco/eco1/faults, each applied on
 the patched copy (build/eco1/src, after rtl.patch and bench.patch), and
 ``make eco1-faults`` runs them outside CI.
 
-The run recorded here is that target at commit 1ec6796 on 2026-12-25 at
-04:29 UTC, from an empty build/eco1 with THREADS=4. It took 34 s in all
-(86 s of CPU), and every fault was caught.
+The run recorded here is that target at commit 1f084a8 on 2026-12-25 at
+05:09 UTC, with THREADS=4, beside a sign-off run that held eight cores. It
+took 46 s in all, and every fault was caught. The same eight patches had
+given the same outcomes before the ECO's layout work (34 s from an empty
+build/eco1, in a first run of the target).
 
 How the target works
 --------------------
@@ -34,16 +36,16 @@ The target's summary (build/eco1/faults/summary.txt), where s is the
 wall-clock time of one run with its compile::
 
     fault                          bench run        outcome                  verdict        s
-    no fault                       +test=input_map  passed                   passes         4
-    no fault                       +test=registers  passed                   passes         2
-    1_no_saturation                +test=input_map  failed                   caught         2
-    2_negation_before_swap         +test=input_map  failed                   caught         3
-    3_map_bits_exchanged           +test=input_map  failed                   caught         1
-    4_first_symbol_unmapped        +test=input_map  failed                   caught         6
+    no fault                       +test=input_map  passed                   passes         7
+    no fault                       +test=registers  passed                   passes         3
+    1_no_saturation                +test=input_map  failed                   caught         3
+    2_negation_before_swap         +test=input_map  failed                   caught         5
+    3_map_bits_exchanged           +test=input_map  failed                   caught         2
+    4_first_symbol_unmapped        +test=input_map  failed                   caught         5
     5_written_outside_soft_reset   +test=registers  failed                   caught         2
     6_cleared_by_soft_reset        +test=input_map  failed                   caught         2
-    7_cleared_by_bist              +test=input_map  failed                   caught         6
-    8_kept_through_rst_n           +test=input_map  failed                   caught         4
+    7_cleared_by_bist              +test=input_map  failed                   caught         7
+    8_kept_through_rst_n           +test=input_map  failed                   caught         8
     eco1-faults: 8 of 8 faults caught, 2 runs without a fault passed: PASS
 
 ==========================================  =========  ==================================================  =======

@@ -187,7 +187,7 @@ Runs on the RTL alone have none of the table's figures and are listed here:
   proofs of the five mutants that survived run r2, each proved on its unit
   and failing on its mutated copy, 16 of 16 checks as expected (``make
   mutant-proofs``, 2026-12-25_mutant_proofs.rst)
-* 2026-12-25 04:29, RTL c89ae8b with eco/eco1, faults of commit 1ec6796:
+* 2026-12-25 05:09, RTL c89ae8b with eco/eco1, faults of commit 1f084a8:
   eight faults planted in the patched input map and INPUT_MAP, each caught by
   the bench run that it names, and both runs passing without a fault (``make
   eco1-faults``, 2026-12-25_eco1_faults.rst)
