@@ -14,16 +14,16 @@ tcm_chip,synth_cells,31954
 tcm_chip,timed_endpoints,51663
 tcm_chip,wire_length_um,3.36591e+06
 tcm_chip_eco1,bench_cycles_per_symbol,13.05
-tcm_chip_eco1,cell_area_um2,719509
+tcm_chip_eco1,cell_area_um2,719108
 tcm_chip_eco1,core_area_um2,2.61478e+06
 tcm_chip_eco1,die_area_um2,5.47654e+06
 tcm_chip_eco1,excepted_endpoints,1654
 tcm_chip_eco1,exceptions,18
-tcm_chip_eco1,hold_slack_ns,0.078251
+tcm_chip_eco1,hold_slack_ns,0.078149
 tcm_chip_eco1,max_delays_ns,98.4
 tcm_chip_eco1,period_ns,7.2727
-tcm_chip_eco1,power_mw,42.2851
-tcm_chip_eco1,setup_slack_ns,0.116652
+tcm_chip_eco1,power_mw,42.2723
+tcm_chip_eco1,setup_slack_ns,0.103469
 tcm_chip_eco1,synth_cells,31928
 tcm_chip_eco1,timed_endpoints,51679
-tcm_chip_eco1,wire_length_um,3.37955e+06
+tcm_chip_eco1,wire_length_um,3.37599e+06
