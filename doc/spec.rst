@@ -1061,6 +1061,21 @@ file's branch and join a scan chain next to the nearest u_regs flip-flop, so
 the chain lengths then differ by at most two. The ECO writes its own chain
 list, which the scan shift check reads on the ECO's netlist.
 
+The patch keeps the release's gates wherever it can. For each register whose
+next state changes, the ECO first looks for one input of a gate close to the
+register whose new value alone gives the new next state, such as the data
+input of the step word's last select or an input of the read multiplexer,
+and copies only the logic of that input from the resynthesised netlist. The
+copied logic of each module is then synthesised again as a small block,
+against the timing of the routed database: the arrival time and driver of
+each input and the required time of each output. In the splitter that block
+is the map alone. Its inputs are INPUT_MAP and the ten FIFO data nets that
+the release's step word select already qualifies with the pop. The old
+select still does its work, because those nets are zero while the splitter
+does not pop, and the map turns a zero symbol into zero. The nets settle about 7.5 ns
+after the clock edge at the slow corner (with 2.1 ns of clock latency), so
+the map has about 1.3 ns, or five gate levels, before the step word.
+
 The register file sits in the south-east corner (u_top_control), the
 splitter at the west end of the centre channel (u_top_west). The two
 INPUT_MAP nets go north round the east end of tile 0's SRAM strips and then
