@@ -381,14 +381,15 @@ and fails where the model reads more than 0.02 ns more or 0.25 ns less. In
 run r2 the largest difference was 0.190 ns at the slow corner, 0.118 ns at
 typical and 0.079 ns at the fast corner, each on the hold of link_out_valid.
 
-Release 1.2
------------
+Release 1.2.1
+-------------
 
-Release 1.2 adds register 0x0F INPUT_MAP and the input symbol map (see the
+Release 1.2.1 adds register 0x0F INPUT_MAP and the input symbol map (see the
 interface specification). The chip-level views change little, because the
 ECO was made on release 1.1's layout with its ports, pins, pin order,
-outline and the place of every cell kept. The figures of release 1.2 come
-from its layout run r3 (a clean checkout of commit f667f09, the ECO stage in
+outline and the place of every cell kept. Release 1.2 had the same function
+with a larger ECO and is replaced. The figures of release 1.2.1 come from
+its layout run r5 (a clean checkout of commit fe29721, the ECO in
 build/eco1):
 
 * The outline, pads, bond-pad coordinates, keep-out and supply pads are
@@ -397,9 +398,10 @@ build/eco1):
   u_core.u_regs.length[16]: the chains hold 1,943, 1,943 and 1,945 scan
   flip-flops and shift in 1,942, 1,942 and 1,945 cycles. The ECO writes its
   chain list to build/eco1/scan_chains.txt.
-* The board timing margins of the table above are unchanged but for the
-  hold margin of the output link, 0.28 ns in place of 0.26 ns (hand-off
-  read-back of run r3).
+* The board timing margins of the table above are those of release 1.1.
+  The output link's least hold margin is 0.26 ns at the fast corner
+  (link_out_data[5]), as in release 1.1; release 1.2 read 0.28 ns, because
+  its larger ECO rerouted nets near that path.
 * The Liberty models are in handoff/eco1 and read at most 0.190 ns less
   than the flat chip at the slow corner, 0.118 ns typical and 0.079 ns fast,
   on the hold of link_out_valid, as in release 1.1.
@@ -407,6 +409,6 @@ build/eco1):
   3.64 mV on VSS, as in release 1.1.
 * Power at the virus workload is 42.3 mW at the typical corner.
 
-``make eco1-handoff`` writes release 1.2's views to build/eco1/handoff under
+``make eco1-handoff`` writes release 1.2.1's views to build/eco1/handoff under
 the same names as release 1.1's, and ``make eco1-handoff-copy`` copies its
 LEF and Liberty models to handoff/eco1.

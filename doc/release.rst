@@ -1,10 +1,80 @@
 Stratford-TCMD release notes
 ============================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 has the function of release 1.2, the input symbol map with
+register 0x0F INPUT_MAP, and a smaller ECO on release 1.1's routed layout.
+The RTL and bench patches in eco/eco1 are those of release 1.2. The ECO now
+rewires one gate input of the release's logic for each changed register in
+place of its whole next-state logic, and the logic behind each rewired input
+is synthesised again against the routed database's timing. In the splitter
+that leaves the map alone in front of the step word's old select, five gate
+levels behind the late FIFO data, where release 1.2 had eleven. The
+specification (section ECO 1) describes the method, and
+runs/2026-12-25_release_1.2.1.rst records the attempts.
+
+Verdict
+~~~~~~~
+
+Run r5 built a clean checkout of commit fe29721 from an empty folder with one
+``make signoff SIGNOFF_ARGS=--release``: release 1.1's flow, whose final DEF
+came out byte for byte as in runs r2 and r3 (sha256 578b74bf...), the ECO on
+that layout, and sign-off with the project's checks on both layouts::
+
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
+
+Release 1.2.1 is signed off. Its size goals are met: 53 cells added against
+120 and 134 nets rerouted against 250, with 4 cells removed, 8 sized in
+place and none moved. Every project check passed on the ECO's layout in
+the same make. The ECO's figures in runs/signoff.csv were recorded with
+``signoff run --record`` on that build. The faults planted in the map and in
+INPUT_MAP (no saturation, negation before the swap, the two bits exchanged,
+the first symbol after the soft reset unmapped, INPUT_MAP writable outside
+soft reset, cleared by the soft reset or BIST, kept through rst_n) are each
+caught by their bench run (``make eco1-faults``,
+runs/2026-12-25_eco1_faults.rst).
+
+Main figures
+~~~~~~~~~~~~
+
+===========================  ============================================
+item                         run r5
+===========================  ============================================
+setup slack                  +0.103 ns (slow, func and bist), +3.18 ns (slow, shift)
+hold slack                   +0.078 ns (fast, every mode)
+through the new logic        +0.229 ns setup (slow) into the step word
+core clock                   insertion 2.50 ns, skew 0.500 ns (slow, func and bist), 0.501 ns (shift)
+die, outline, pins           those of release 1.1 (frozen)
+ECO size                     53 cells added, 4 removed, 8 sized in place, none moved, 134 nets rerouted
+utilization                  52.4% of the core beside SRAMs, halos, keep-out
+power at the virus workload  42.3 mW (typical corner)
+IR drop                      4.95 mV VDD, 3.64 mV VSS at 1.25 times; 3.53 mV at virus power
+throughput                   13.05 core cycles per 4D symbol
+mutants                      27 of 30 (90%), control 18 of 20, patched RTL
+coverage                     99.7% of lines, 99.4% of branches
+scan chains                  1,943, 1,943 and 1,945 flip-flops
+===========================  ============================================
+
+Open items
+~~~~~~~~~~
+
+* Sign-off's mutant draw on the patched RTL still places no mutant in the
+  map or INPUT_MAP; the planted faults above stand in for it, on the
+  project's simulator and outside sign-off.
+* The bench's runs on the patched copy took 45 s in all in one record run
+  beside other work, over sign-off's 40 s note; in run r5 sign-off gave no
+  such note.
+* Release 1.1's open items stand, since the ECO changes none of them.
+
+
 Release 1.2
 -----------
 
-Release 1.2 adds the input symbol map: register 0x0F INPUT_MAP undoes a
+Release 1.2 is replaced by release 1.2.1, which has the same function and
+meets the ECO's size goals. Release 1.2 adds the input symbol map: register 0x0F INPUT_MAP undoes a
 demodulator's exchanged I and Q (SWAP_IQ) or inverted spectrum (NEGATE_Q)
 before decoding. With INPUT_MAP = 0 the chip behaves as release 1.1. The
 change is an ECO on release 1.1's routed layout, not a new implementation:
@@ -33,8 +103,8 @@ Everything else passed, frozen and equivalence included. The patch alone
 adds 88 cells and reroutes 230 nets, inside both goals. The rest is the
 repair that closes setup, because the map can only read the FIFO data
 behind the release's pop logic late in the cycle; the cause and five
-attempts are recorded in runs/2026-12-25_eco1.rst and stand in
-signoff/pending. The first make signoff of run r3 also failed the ECO's
+attempts are recorded in runs/2026-12-25_eco1.rst and stood in
+signoff/pending until release 1.2.1 met both goals. The first make signoff of run r3 also failed the ECO's
 record check, for a figure (timed_endpoints) that the record run had not
 written, and its IR maps, which read release 1.1's instance power; both
 were mended (commit 0f5ad43) and ``make eco1-signoff
@@ -64,13 +134,15 @@ scan chains                  1,943, 1,943 and 1,945 flip-flops
 Open items
 ~~~~~~~~~~
 
-* The ECO's size goals (above), listed in signoff/pending.
+* The ECO's size goals (above), listed in signoff/pending until release
+  1.2.1.
 * Sign-off's mutant draw on the patched RTL placed no mutant in the map or
   the INPUT_MAP register; its survivors are release 1.1's five. The bench's
   new checks were seen to fail on faults planted by hand in a copy of the
   RTL (no saturation, negation before the swap, the two bits exchanged, the
   first symbol after the soft reset unmapped, INPUT_MAP writable outside
-  soft reset, cleared by the soft reset or BIST, kept through rst_n).
+  soft reset, cleared by the soft reset or BIST, kept through rst_n); for
+  release 1.2.1 these are committed and run by ``make eco1-faults``.
 * The bench's twelve runs take about 40 s in all, at the edge of the
   bench's time aim; sign-off notes runs over 40 s.
 * Release 1.1's open items stand, since the ECO changes none of them.

@@ -1,7 +1,7 @@
 # ECO 1, the input symbol map: the patched copy of the RTL and bench,
 # included by the top Makefile
 
-.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff eco1-image eco1-nets
+.PHONY: eco1-src eco1-synth eco1 eco1-function eco1-gds eco1-handoff eco1-handoff-copy eco1-checks eco1-tests eco1-signoff eco1-image eco1-nets eco1-ir-maps-record
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
@@ -126,6 +126,14 @@ $(ECO1)/nets.txt: $(ECO1)/eco1.odb $(RELEASE)/final.def scripts/eco_nets.py
 	python3 scripts/eco_nets.py --start $(RELEASE)/final.def --final $(ECO1)/final.def --out $@
 
 eco1-nets: $(ECO1)/nets.txt
+
+# IR maps of the ECO's layout into runs/, beside release 1.1's, after
+# make eco1-signoff
+eco1-ir-maps-record:
+	test -f $(ECO1)/ir_maps/ir_maps.rst
+	for rail in vdd vss; do cp $(ECO1)/ir_maps/ir_maps_$$rail.png runs/eco1_ir_maps_$$rail.png; done
+	sed -e 's/ir_maps_\(vdd\|vss\)\.png/eco1_ir_maps_\1.png/' -e 's/make ir-maps-record/make eco1-ir-maps-record/' \
+	    $(ECO1)/ir_maps/ir_maps.rst > runs/eco1_ir_maps.rst
 
 # picture of the ECO's layout with its cells marked, for the run record
 $(ECO1)/eco1_cells.png: $(ECO1)/eco1.odb $(RELEASE)/final.def scripts/eco_image.py

@@ -148,7 +148,7 @@ hand-off read-back          passes; the Liberty models read at most 0.190 ns les
 Picture
 -------
 
-.. image:: eco1_cells.png
+.. image:: eco1_cells_r3.png
 
 The layout of run r3 with the patch's 88 cells in red (the map at the west
 end of the centre channel, INPUT_MAP and the read path in the register file

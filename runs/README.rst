@@ -180,6 +180,26 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 41,976 placed / 719,509 um2 (52.4%)
      - 2026-12-25_eco1.rst
+   * - 2026-12-25 05:33
+     - c89ae8b with eco/eco1 (commit 5ebd5d6), run r4
+     - release of both layouts: release 1.1 SIGNOFF PASS (final DEF byte for byte as before); ECO 1 with the rewired and resynthesised patch fails only rebuilt, on release 1.2's Liberty views in handoff/eco1
+     - +0.103 (sign-off, ECO)
+     - 0.0
+     - +0.078 (sign-off, ECO)
+     - not run again (incremental ECO routing)
+     - 0 (DRC and LVS pass)
+     - 41,937 placed / 719,108 um2 (52.4%)
+     - 2026-12-25_release_1.2.1.rst
+   * - 2026-12-25 06:53
+     - c89ae8b with eco/eco1 (commit fe29721), run r5
+     - release 1.2.1: release 1.1 and ECO 1 both SIGNOFF PASS at the release bars in one make (53 cells added, 134 nets rerouted)
+     - +0.103 (sign-off, ECO)
+     - 0.0
+     - +0.078 (sign-off, ECO)
+     - not run again (incremental ECO routing)
+     - 0 (DRC and LVS pass)
+     - 41,937 placed / 719,108 um2 (52.4%)
+     - 2026-12-25_release_1.2.1.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 

@@ -20,27 +20,28 @@ keep-out in the north-east corner.
 
 ## Targets and results
 
-Release 1.1 is the chip as first laid out; release 1.2 adds the input
+Release 1.1 is the chip as first laid out; release 1.2.1 adds the input
 symbol map (register 0x0F INPUT_MAP) by an ECO on release 1.1's routed
-layout. Both columns come from run r3: a clean checkout of commit f667f09
-built from an empty folder at 8 threads (release 1.1's final DEF came out
-byte for byte as in run r2 and in a clean build of commit 551adc2), the
-ECO's figures recorded by `signoff run --record` on that build, and then
-`make signoff SIGNOFF_ARGS=--release`, which ran the whole sign-off and the
-project's own checks on both layouts (runs/2026-12-25_eco1.rst; release
-1.1's figures are those of run r2, runs/2026-12-24_clock_skew.rst). The chip
-is one flat level, so the sign-off timing is the flat timing.
+layout. Both columns come from run r5: a clean checkout of commit fe29721
+built from an empty folder at 8 threads by one `make signoff
+SIGNOFF_ARGS=--release`, which laid out release 1.1 (its final DEF came out
+byte for byte as in runs r2 and r3), made the ECO on that layout and ran the
+whole sign-off and the project's own checks on both layouts. The ECO's
+figures were recorded by `signoff run --record`
+(runs/2026-12-25_release_1.2.1.rst; release 1.1's figures are those of run
+r2, runs/2026-12-24_clock_skew.rst). The chip is one flat level, so the
+sign-off timing is the flat timing.
 
-| target | specification | release 1.1 (run r2, again in r3) | release 1.2 (run r3) | check |
+| target | specification | release 1.1 (run r2, again in r3 and r5) | release 1.2.1 (run r5) | check |
 |---|---|---|---|---|
-| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.67 ns fast | +0.117 ns slow in func and bist, +3.18 ns in shift; +1.67 ns fast | signoff slack, 69 items |
+| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.67 ns fast | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.66 ns fast | signoff slack, 69 items |
 | hold | met at every corner and mode | +0.078 ns (fast, every mode), +0.250 ns slow | +0.078 ns (fast, every mode), +0.250 ns slow | signoff slack |
 | throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | 13.05 cycles | signoff goals |
 | die area | 5,477,000 um2, the outline of 52% utilization | 5,476,536 um2 (2,340.2 um square, 1,620.2 um core) | the same outline | signoff goals, frozen |
-| instances | about 30,000 | 31,954 cells at synthesis, 41,888 placed without fill | 31,928 at the ECO's resynthesis, 41,976 placed | signoff size |
-| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.3% (718,541 um2 of cells in 1,373,445 um2) | 52.4% (719,509 um2) | make check-utilization |
-| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.50 ns; skew 0.500 ns slow in every mode (0.294 ns typical, 0.174 ns fast) | 2.50 ns; skew 0.503 ns slow in func and bist, 0.505 ns in shift (0.296 ns typical, 0.175 ns fast) | make check-clocks, every mode and corner |
-| link port registers | within 300 ps of their mean | within 57 ps slow, 25 ps fast | within 55 ps slow, 25 ps fast | make check-clocks, signoff clocks |
+| instances | about 30,000 | 31,954 cells at synthesis, 41,888 placed without fill | 31,928 at the ECO's resynthesis, 41,937 placed | signoff size |
+| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.3% (718,541 um2 of cells in 1,373,445 um2) | 52.4% (719,108 um2) | make check-utilization |
+| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.50 ns; skew 0.500 ns slow in every mode (0.294 ns typical, 0.174 ns fast) | 2.50 ns; skew 0.500 ns slow in func and bist, 0.501 ns in shift (0.295 ns typical, 0.175 ns fast) | make check-clocks, every mode and corner |
+| link port registers | within 300 ps of their mean | within 57 ps slow, 25 ps fast | within 56 ps slow, 25 ps fast | make check-clocks, signoff clocks |
 | static IR drop | 2% per rail at 1.25 times the virus power (1.6% at it), 1.5% at clock cells | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV on VDD and 42.2 mW | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV on VDD and 42.3 mW | signoff ir, make ir-maps, make check-clock-ir |
 | DRC, LVS | kit decks clean | 0 markers (873 markers of a recommended bond-pad rule inside the pad cells are not counted; the kit's extra rules are not run above 10,000 cells), LVS 25 of 25 items | 0 markers (the same 873 pad-cell markers not counted, extra rules not run), LVS 25 of 25 items | signoff drc, lvs |
 | bench, coverage | all runs pass on the RTL and on both netlists; 90% lines and branches | 12 of 12 runs; gatesim 24 of 24; 99.7% of lines, 99.4% of branches | 12 of 12 runs of the patched bench (test=input_map among them); gatesim 24 of 24; 99.7% of lines, 99.4% of branches | signoff bench, gatesim, coverage |
@@ -48,26 +49,29 @@ is one flat level, so the sign-off timing is the flat timing.
 | scan | three chains, every bit through | 1,943 flip-flops a chain, shift passes with rst_n high and low | 1,943, 1,943 and 1,945 flip-flops (the ECO's chain list), shift passes with rst_n high and low | make check-scan |
 | four-state start | no control output unknown after reset | passes | passes | make xcheck |
 | equivalence | the final netlist equals the synthesized one and the RTL | passes | passes against the resynthesized patched RTL | signoff equiv, rtl |
-| ECO size | the ECO's own goals, derived from the patch (specification, section ECO 1) | | 129 cells added against 120, 472 nets rerouted against 250 (missed; the patch alone: 88 and 230); 41 removed, 24 sized in place, none moved | signoff frozen, goals |
+| ECO size | the ECO's own goals, derived from the patch (specification, section ECO 1) | | 53 cells added against 120, 134 nets rerouted against 250 (met); 4 removed, 8 sized in place, none moved | signoff frozen, goals |
 
 ## State
 
-Release 1.1 is signed off: its layout in run r3 ended SIGNOFF PASS at the
+Release 1.1 is signed off: its layout in run r5 ended SIGNOFF PASS at the
 release bars (30 checks passed; lock, frozen, levels and faults not
 applicable, the lock because the limits' source folder is not beside a
-clean checkout), and every project check passed on it, as in run r2.
+clean checkout), and every project check passed on it, as in runs r2 and r3.
 
-Release 1.2 is not signed off. Its sign-off run in r3 passed every check
-but one at the release bars, including frozen (ports, pins, pin order,
-outline and the placement of every start cell kept) and equivalence with
-the resynthesized patched RTL; the goals check misses the ECO's own size
-goals, which stand in signoff/pending with their figures, their cause and
-the attempts: the map reads the FIFO data only behind the release's pop
-logic, late in the cycle, so the repair that closes timing adds 41 buffers
-and sizes 24 cells. Every project check passed on the ECO's layout in the same run (clocks, clock-buffer IR drop, IR maps, hand-off read-back, pinout, four-state start, utilization and floorplan, scan shift through the ECO's chain list), each with its bad-input test.
+Release 1.2.1 is signed off: the ECO's layout ended SIGNOFF PASS at the
+release bars in the same make of run r5 (31 checks passed; lock, levels and faults not applicable), with frozen (ports, pins,
+pin order, outline and the placement of every start cell kept), equivalence
+with the resynthesized patched RTL and the ECO's own size goals: 53 cells
+added against 120 and 134 nets rerouted against 250. Every project check
+passed on the ECO's layout in the same run (clocks, clock-buffer IR drop, IR
+maps, hand-off read-back, pinout, four-state start, utilization and
+floorplan, scan shift through the ECO's chain list), each with its
+bad-input test. Release 1.2 (run r3) missed both size goals and is not
+signed off; release 1.2.1 replaces it with the same function. Nothing stands
+in signoff/pending.
 
 The lock check passes in the working checkout for both configurations. The
-RTL of release 1.1 is frozen at commit c89ae8b; release 1.2's RTL and bench
+RTL of release 1.1 is frozen at commit c89ae8b; release 1.2.1's RTL and bench
 changes are the patches in eco/eco1. The releases and their open items are
 described in doc/release.rst.
 
@@ -80,16 +84,16 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the RTL and bench, the unit benches, the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run |
+| `make ci` | the test command: function checks of the RTL and bench, the unit benches, the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run; 15.4 minutes alone on the 15-core build machine (.ci/run with an empty HOME, at commit 31cdb57) |
 | `make unit` | the unit benches in tests/unit of the memories with their clocks and resets, of the top-level units and of the decoder tile at ACS_WIDTH 8 and 4, about two minutes on four threads |
 | `make model` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
 | `make signoff` | the whole chip from a clean checkout to GDS and the ECO 1 layout, then for each `signoff run` (signoff/tcm_chip.toml, signoff/tcm_chip_eco1.toml) and the project's own checks (clocks, clock-buffer IR drop, IR maps, hand-off views, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
-| `make eco1-signoff` | ECO 1 alone: the patched copy of the RTL and bench (`make eco1-src`), its resynthesis, the ECO stage on release 1.1's routed database in build/eco1 (`make eco1`), its GDS and hand-off views (`make eco1-handoff`), sign-off and the project's checks on it; `make eco1-image` draws the ECO's cells |
+| `make eco1-signoff` | ECO 1 alone: the patched copy of the RTL and bench (`make eco1-src`), its resynthesis, the changed cones resynthesised against release 1.1's routed timing and the ECO stage on that database in build/eco1 (`make eco1`), its GDS and hand-off views (`make eco1-handoff`), sign-off and the project's checks on it; `make eco1-image` draws the ECO's cells, `make eco1-nets` sorts its rerouted nets, `make eco1-faults` runs the faults planted in its logic (outside CI) |
 | `make mutant-proofs` | property proofs of the mutants that survive sign-off's draw (tests/formal, outside CI, 600 s a proof) |
 | `make handoff` | the hand-off views in build/flow/handoff: GDS with seal ring and fill, netlist with and without physical cells, SPEF at slow, typical and fast extraction, the SDC of each mode, LEF abstract, Liberty timing models at slow, typical and fast, and doc/pinout.rst checked against the layout; `make check-handoff` reads them back |
 | `make ir-maps` | static IR drop of both rails at 1.25 times the virus power from sign-off's instance power, maps and worst instances, and the check against 2% and 1.5% at clock cells |
-| `make handoff-copy`, `make eco1-handoff-copy`, `make pinout`, `make ir-maps-record` | copy the LEF and Liberty views to handoff/ (release 1.2: handoff/eco1/), the pinout table to doc/, and the IR maps to runs/, for a commit after the final layout changes |
+| `make handoff-copy`, `make eco1-handoff-copy`, `make pinout`, `make ir-maps-record` | copy the LEF and Liberty views to handoff/ (release 1.2.1: handoff/eco1/), the pinout table to doc/, and the IR maps to runs/, for a commit after the final layout changes |
 
 `build/` is a scratch folder (a link to a cache folder on the build machine
 is fine); every result is rebuilt from committed files.
