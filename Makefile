@@ -14,6 +14,7 @@ include tools/tools.mk
 RTL_LIST ?= rtl/files.f
 PINOUT ?= doc/pinout.csv
 SDC := constraints/tcm_chip.sdc
+SIGNOFF_CONFIG ?= signoff/tcm_chip.toml
 RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 
 # kit views
@@ -39,7 +40,10 @@ export FLOW_BUILD := $(BUILD)
 export SDC PINOUT
 export NETLIST := $(BUILD)/synth/tcm_chip.v
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/procs.tcl
+# layout settings: release 1.1's unless a layout of its own names another file
+FLOW_SETTINGS ?= flow/settings.tcl
+export FLOW_SETTINGS
+FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl flow/procs.tcl
 
 .PHONY: all ci unit function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early equiv equiv-test clean FORCE
 
@@ -135,17 +139,17 @@ image: $(BUILD)/4_place.png $(BUILD)/2_pdn.png
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/4_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --settings flow/settings.tcl --pinout $(PINOUT) \
+	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --settings $(FLOW_SETTINGS) --pinout $(PINOUT) \
 	    --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS)
 
 # the check must fail on a macro turned R90 and on a cell in the keep-out
 check-floorplan-test: $(BUILD)/4_place.odb
-	python3 scripts/check_floorplan_test.py --def $(BUILD)/4_place.def --settings flow/settings.tcl --pinout $(PINOUT) \
+	python3 scripts/check_floorplan_test.py --def $(BUILD)/4_place.def --settings $(FLOW_SETTINGS) --pinout $(PINOUT) \
 	    --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS) --out $(BUILD)/bad
 
 # sign-off's early checks of the constraints on the placed design
 early: $(BUILD)/4_place.odb
-	signoff run signoff/tcm_chip.toml --early $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
 
 # equivalence of the placed netlist with the RTL
 EQUIV := $(BUILD)/equiv

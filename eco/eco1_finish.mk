@@ -12,7 +12,10 @@ include tools/tools.mk
 
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MODES := func bist shift
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/procs.tcl
+# ECO 1 stands on release 1.1's layout, with its settings
+FLOW_SETTINGS := flow/settings.tcl
+export FLOW_SETTINGS
+FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl flow/procs.tcl
 
 BUILD := build/eco1
 STAMPS := $(BUILD)/stamps

@@ -1,6 +1,7 @@
 # tcm_chip session setup for the stages after placement, with one or both corners
 
-source [file join [file dirname [info script]] settings.tcl]
+# layout settings: FLOW_SETTINGS names another layout's file
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 set_thread_count $threads
 
 set build $::env(FLOW_BUILD)

@@ -1,6 +1,7 @@
 # tcm_chip clock arrivals at every register and SRAM clock pin, for one mode and corner
 
-source [file join [file dirname [info script]] settings.tcl]
+# layout settings: FLOW_SETTINGS names another layout's file
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 set_thread_count $threads
 
 set mode $::env(CLOCK_MODE)

@@ -313,7 +313,7 @@ check-scan-test: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	@echo "check-scan-test: the simulation fails on a cut chain"
 
 # utilization and the floorplan targets on the final layout
-FLOORPLAN_ARGS = --settings flow/settings.tcl --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS)
+FLOORPLAN_ARGS = --settings $(FLOW_SETTINGS) --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS)
 
 check-utilization: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
@@ -323,7 +323,7 @@ check-utilization: $(FINAL_DEF)
 # logic, once the outline is fixed.
 check-utilization-test: $(FINAL_DEF)
 	rm -rf $(BUILD)/bad/utilization && mkdir -p $(BUILD)/bad/utilization
-	sed -e 's/^set outline_final .*/set outline_final 1/' flow/settings.tcl > $(BUILD)/bad/utilization/settings.tcl
+	sed -e 's/^set outline_final .*/set outline_final 1/' $(FLOW_SETTINGS) > $(BUILD)/bad/utilization/settings.tcl
 	sed -e 's/ sg13g2_fill_\([1248]\) + / sg13g2_inv_\1 + /' $(FINAL_DEF) > $(BUILD)/bad/utilization/final.def
 	! python3 scripts/check_floorplan.py --routed --def $(BUILD)/bad/utilization/final.def --settings $(BUILD)/bad/utilization/settings.tcl \
 	    --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS) > $(BUILD)/bad/utilization/run.log 2>&1

@@ -103,11 +103,12 @@ set west_margin 20.0
 set east_margin 10.0
 set band_east [expr {$core_w - $east_margin}]
 set keepout_west [expr {$keepout_x - $core_x}]
-set band_boxes [dict create \
-    acs [list [expr {$outer_y + $macro_height}] $upper_y] \
-    symbol [list [expr {$upper_y + $macro_height}] $symbol_y]]
 set regions {}
 foreach tile {0 1} {
+    lassign [dict get $tile_strips $tile] tile_upper_y tile_symbol_y
+    set band_boxes [dict create \
+        acs [list [expr {$outer_y + $macro_height}] $tile_upper_y] \
+        symbol [list [expr {$tile_upper_y + $macro_height}] $tile_symbol_y]]
     foreach band {acs symbol} {
         lassign [dict get $band_boxes $band] low high
         if {$tile == 1} {
@@ -129,8 +130,8 @@ foreach tile {0 1} {
 # pads. Reset and clock control stay free: fenced into that corner, the core
 # reset reached the tiles through 40 buffers (5.5 ns), while the placer puts
 # its synchronizers near the middle of their loads.
-set channel_low $tile_height
-set channel_high [expr {$core_h - $tile_height}]
+set channel_low [lindex $tile_heights 0]
+set channel_high [expr {$core_h - [lindex $tile_heights 1]}]
 set reorder_top [expr {$channel_low + $reorder_band}]
 set sram_west [expr {$core_w - $macro_halo - $dual_width - $macro_halo}]
 set strips_east [expr {$tile_width + $macro_halo}]

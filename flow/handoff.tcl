@@ -1,6 +1,7 @@
 # tcm_chip hand-off views of the final database, one corner or one mode a session
 
-source [file join [file dirname [info script]] settings.tcl]
+# layout settings: FLOW_SETTINGS names another layout's file
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 set_thread_count $threads
 
 set platform $::env(PLATFORM_DIR)

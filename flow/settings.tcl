@@ -18,6 +18,11 @@ set site CoreSite
 
 # floorplan bands, core coordinates in um
 set channel_height 210.0
+# ACS band height of each tile, between its outer and upper strips; with
+# both at 0 the tiles split the core less the channel equally and the bands
+# follow from the strips, otherwise the channel takes what the tiles leave
+set acs_band_0 0
+set acs_band_1 0
 set strip_gap 60.0
 set outer_gap 20.0
 set strip_west 30.0

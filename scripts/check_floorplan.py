@@ -239,10 +239,17 @@ def main():
     result.check("pads", not wrong, f"{len(pads)} pads against {len(rows)} rows of the pinout {wrong[:4]}")
 
     # macros: orientation, pins toward their band, inside their tile
-    channel = number(settings, "channel_height")
-    tile_height = (core_height - channel) / 2
-    bands = {"0": (core[1], core[1] + tile_height), "1": (core[3] - tile_height, core[3]),
-             "channel": (core[1] + tile_height, core[3] - tile_height)}
+    # each tile's height: the equal split of the core less the channel, or
+    # the strips and bands stacked from the tiles' ACS band heights
+    acs_bands = [number(settings, "acs_band_0"), number(settings, "acs_band_1")]
+    if acs_bands == [0.0, 0.0]:
+        channel = number(settings, "channel_height")
+        tile_heights = [(core_height - channel) / 2] * 2
+    else:
+        macro_height = sizes[SINGLE][1]
+        tile_heights = [3 * macro_height + band + number(settings, "symbol_band") + halo for band in acs_bands]
+    bands = {"0": (core[1], core[1] + tile_heights[0]), "1": (core[3] - tile_heights[1], core[3]),
+             "channel": (core[1] + tile_heights[0], core[3] - tile_heights[1])}
     faults = []
     macros = {name: component for name, component in components.items() if component[0] in (SINGLE, DUAL)}
     for name, component in sorted(macros.items()):
