@@ -28,6 +28,11 @@ POPPY ?= poppy
 # with 1 on $error or a failed assertion.
 bench_sim = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
 
+# the same run ended by its first error, such as a failed assertion, as
+# sign-off's simulator ends on one: $(call bench_sim_first_error,FILELIST,TOP,PLUSARGS,LOG)
+bench_sim_first_error = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+    --stop-after-errors 1 $(3) > $(4) 2>&1
+
 # equivalence of a layout stage with the RTL
 EQCHECK ?= eqcheck
 
