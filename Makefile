@@ -199,3 +199,4 @@ include flow/backend.mk
 include flow/finish.mk
 include eco/eco1.mk
 include tests/formal/formal.mk
+include acs8/acs8.mk
