@@ -374,3 +374,71 @@ project check runs on the ECO's build as well as on release 1.1's. The ECO
 has a build folder of its own, so release 1.1's views are not overwritten.
 The INPUT_MAP nets go round the SRAM strips, about 1.5 to 1.7 mm, and their
 repair buffers stay outside the exclusive regions.
+
+
+Release 2.0, the ACS width 8 derivative
+---------------------------------------
+
+The plan of the derivative (release 1.2.1's chip and function at ACS_WIDTH
+8, laid out on an outline of its own) was reviewed once, from the
+requirements, the plan's derivative section and release 1.2.1's
+specification and RTL. The three findings and their fixes follow. The
+covering runs are those of the derivative's build folder (build/acs8) and
+its sign-off configuration tcm_chip_acs8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The flow's shared scripts read one settings file with release 1.1's
+       core side (1,620.2 um), and the macro and region scripts split the
+       core height equally between the tiles and mirror tile 1. Setting the
+       derivative's outline there rebuilds release 1.1 at the new size, so
+       its final DEF changes and ECO 1's with it, and tile 1's taller ACS
+       band cannot be drawn.
+     - medium
+     - The settings file comes from make's FLOW_SETTINGS (release 1.1's
+       flow/settings.tcl by default), and each tile's ACS band height is a
+       setting (acs_band_0, acs_band_1; both 0 keeps the equal split). Tile
+       1 is mirrored at its own heights. The derivative has its own
+       settings (acs8/settings.tcl) and build folder.
+     - one clean ``make signoff``: the sha256 of release 1.1's and ECO 1's
+       final DEF; make check-floorplan on the derivative's build, which
+       holds each tile's macros to its own band heights
+   * - D2
+     - Duplicating the metric read select per four ACS units, if the first
+       ACS cycle misses, gives two copies of the same function of the same
+       nets. Synthesis merges identical logic, so each predecessor bit still
+       drives eight adders, and copies kept apart would move the load onto
+       the group and phase registers in the symbol band.
+     - medium
+     - Where the duplication is needed, it starts at the select's control
+       registers (group, phase and block-0 forcing), one copy per four ACS
+       units inside u_acs, since registers are kept as written. The first
+       cycle met at placement and after the clock tree in the first pass,
+       so the derivative's RTL carries no duplication (doc/spec.rst,
+       Release 2.0).
+     - the first cycle's slack at placement and after the tree in the
+       derivative's first pass (runs/2026-12-25_acs8_first_pass.rst);
+       equivalence at placement and at sign-off
+   * - D3
+     - The read-before-write check is an immediate assertion in tcm_acs
+       over tag registers that feed nothing. Synthesis drops it and the
+       bench has no checker of its own, so netlist runs at width 8 carry no
+       such check.
+     - low
+     - The assertion runs in the chip-level bench at width 8 on the RTL
+       (sign-off's bench and the project's simulator both run immediate
+       assertions), and the netlists are held to that RTL by equivalence.
+       A planted fault that reads a metric before it is written stops the
+       RTL run (make acs8-faults: B steps issued in reverse order, stopped
+       at read_before_write_early).
+     - sign-off's bench of tcm_chip_acs8 on the RTL; make acs8-faults
+       (runs/2026-12-25_acs8_read_before_write.rst); sign-off's equiv and
+       rtl checks of tcm_chip_acs8

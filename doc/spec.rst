@@ -1125,3 +1125,94 @@ split. That is 72 to 116 nets. Where a new route finds no free track, the
 router rips up a neighbour and routes it again. Most new nets are short
 and lie among the map's own cells, but even one ripped-up neighbour for
 every touched net gives only 144 to 232. The goal for nets_rerouted is 250.
+
+Release 2.0: the ACS width 8 derivative
+---------------------------------------
+
+Release 2.0 is a faster speed grade of release 1.2.1: the same chip and
+function, INPUT_MAP included, with the ACS array at eight states a cycle
+(ACS_WIDTH 8), laid out from scratch by the project's flow on an outline of
+its own. Releases 1.1 and 1.2.1 stay buildable and unchanged.
+
+Source and build
+~~~~~~~~~~~~~~~~
+
+The derivative's RTL is release 1.1's rtl/ with ECO 1's rtl.patch and
+acs8/width.patch, which sets ACS_WIDTH to 8 in tcm_tile, applied to a copy
+(``make acs8-src``, build/acs8/src). A change that only the derivative needs
+is a further patch in acs8/, applied after ECO 1's. Its bench is release
+1.2.1's, unchanged: tb/ with eco/eco1/bench.patch, tests/cases and
+eco/eco1/cases, and its design description (acs8/design.json) lists release
+1.2.1's bench runs, plusargs and time limit. The flow is release 1.1's, run
+by ``make acs8-*`` on the derivative's settings (acs8/settings.tcl) in
+build/acs8, and sign-off's configuration is signoff/tcm_chip_acs8.toml.
+
+What width 8 changes
+~~~~~~~~~~~~~~~~~~~~
+
+A step is 8 cycles, groups 0 to 7 in order, and the late candidate is a real
+dependency: group 0 of a step reads in its second cycle the metric (7, 0)
+that the step's last group writes at the end of group 0's first cycle. The
+read-before-write assertions of tcm_acs act in the chip-level bench on the
+RTL at width 8. Synthesis drops them, so the netlists are held to them
+through equivalence with that RTL, and a planted fault that issues a B
+step's groups in reverse order stops the RTL run on read_before_write_early
+(``make acs8-faults``, record runs/2026-12-25_acs8_read_before_write.rst).
+
+The tile's unit bench measured a tile period of 2,532 cycles at width 8, so
+2,532 / 352 = 7.19 cycles per 4D symbol against 7.5. The chip's virus run
+gives 7.191 cycles per 4D symbol (sign-off's bench of tcm_chip_acs8, commit
+43d054d), 19.1 M 4D symbols or 76.5 M channel symbols a second at 137.5
+MHz. No stall cycle is added per step.
+
+Each predecessor metric now drives eight adders instead of four. The first
+ACS cycle (the row or column select, the subset-metric select, the 10-bit
+add and two compare levels) starts at the tile control's group and phase
+registers in the symbol band. In the first pass it met at placement (+0.204
+ns at the slow corner, the worst path of core_clk, from u_tile0.u_ctrl's
+group[0] into u_acs's low register) and after the clock tree, so the
+derivative's RTL carries no duplicated select. If a later layout misses
+there, the select is duplicated from its control registers (group, phase
+and the block-0 forcing), one copy per four ACS units inside u_acs, since
+synthesis keeps registers as written but merges identical logic.
+
+The first synthesis of the derivative (commit 43d054d) gave 38,552 cells
+with 6,095 registers, against 38,327 and 5,947 in the first synthesis of the
+complete RTL at width 8 (record 2026-12-23 in runs/) and 31,967 and 5,831 in
+ECO 1's at width 4. The cell ceiling stays 60,000, since the requirements'
+30,000 instances are stated at width 8.
+
+Outline and bands
+~~~~~~~~~~~~~~~~~
+
+The arrangement is release 1.1's: tile 0 south, tile 1 mirrored north, the
+centre channel, the east block, the keep-out in the north-east corner, the
+same SRAM strips, orientations, pad order, halos and power grid. Until the
+outline is fixed from the frozen RTL's first complete route, the core is the
+plan's estimate: about 800,000 um2 of routed cells (release 1.1's 719,000
+plus about 80,000 for the doubled ACS arrays) at 52% of what the SRAMs,
+halos and keep-out leave (1,241,332 um2) is a core of 1,667 um and a die of
+2,387 um. Its rows fill 1,663.20 um of the height (440 rows) and 1,666.56 um
+of the width.
+
+The height that the larger core gains goes to the two ACS bands, the
+densest part of release 1.1's chip (66% and 70% in its first complete route)
+and now with twice the adders. Tile 1's ACS band ends at the keep-out (about
+1,250 um wide against tile 0's 1,590 um), so it is taller than tile 0's by
+36 um, within the 28 to 40 um that the width ratio asks. The bands do not
+fit in the 47 um that the outline gains, so the symbol bands give 5 um each
+(85 to 80 um, 56% dense at global placement); the channel keeps its 210 um.
+
+=====================  ==============  ==============  ==================
+band                   release 1.1     derivative      density at global
+                       (um)            (um)            placement
+=====================  ==============  ==============  ==================
+tile 0 ACS band        250.7           262.0           60.0%
+tile 1 ACS band        250.7           298.0           68.6%
+symbol bands           85.0            80.0            56.5%, 56.2%
+centre channel         210.0           210.5           (not fenced whole)
+=====================  ==============  ==============  ==================
+
+The densities are those of ``make acs8-place`` (cells in each fence over the
+area beside its macros, commit 43d054d at 6 threads), and they stay below
+release 1.1's first complete route (66% and 70%), as the plan asks.
