@@ -49,8 +49,18 @@ FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl flow/procs.tcl
 
 all: place reports check-floorplan
 
-# the flow through global placement and its checks
-ci: function eco1-function unit place reports check-floorplan check-floorplan-test early equiv equiv-test
+# the flow through global placement and its checks, for release 1.1 and the
+# ACS width 8 derivative, with the function checks of all three designs: two
+# lanes side by side at 7 threads each, so that CI keeps within 20 minutes
+CI_THREADS := 7
+.PHONY: ci-release ci-derivatives
+
+ci:
+	$(MAKE) --no-print-directory -j 2 THREADS=$(CI_THREADS) ci-release ci-derivatives
+
+ci-release: function unit place reports check-floorplan check-floorplan-test early equiv equiv-test
+
+ci-derivatives: eco1-function acs8-ci
 
 # unit benches of tests/unit
 unit:

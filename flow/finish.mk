@@ -335,8 +335,9 @@ finish-tests: check-clocks-test check-clock-ir-test check-ir-test check-handoff-
     check-utilization-test check-scan-test
 
 # Everything from the RTL to the GDS, sign-off and the project's own
-# checks, for release 1.1's layout and then for ECO 1's. The IR check reads
-# sign-off's ir files, so it runs after it.
+# checks, for release 1.1's layout, then for ECO 1's and then for the ACS
+# width 8 derivative's. The IR check reads sign-off's ir files, so it runs
+# after it.
 # Sign-off's [files] follow BUILD where its configuration has a [vars]
 # entry named build. SIGNOFF_ARGS passes more options, such as --record.
 SIGNOFF_VARS = $(if $(shell grep -s '^build *=' signoff/tcm_chip.toml),-D build=$(BUILD))
@@ -346,4 +347,5 @@ signoff: $(NETLIST) $(BUILD)/final.gds handoff
 	signoff run signoff/tcm_chip.toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k --no-print-directory finish-checks finish-tests || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory acs8-signoff || status=1; \
 	exit $$status
