@@ -1216,3 +1216,40 @@ centre channel         210.0           210.5           (not fenced whole)
 The densities are those of ``make acs8-place`` (cells in each fence over the
 area beside its macros, commit 43d054d at 6 threads), and they stay below
 release 1.1's first complete route (66% and 70%), as the plan asks.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen: release 1.1's rtl/ (frozen at commit
+c89ae8b), eco/eco1/rtl.patch and acs8/width.patch as of commit 43d054d, with
+no further patch in acs8/. After the freeze an RTL change of the derivative
+needs a reason from a report, a review or a failing test, written in its
+commit.
+
+The first complete route of the frozen RTL (run d1: the derivative's build
+of commit 43d054d on the estimated outline, whose final DEF, sha256
+65524bec..., came out byte for byte again at commit f61666a) has 806,474 um2
+of standard cells, fill and decap left out: 52.7% of the 1,530,491 um2 that
+its 1,667 um core leaves beside the SRAMs, their halos and the keep-out. The
+outline at 52% follows from that figure as release 1.1's did:
+
+=================================================  ==============
+item                                               area (um2)
+=================================================  ==============
+standard cells, routed (run d1, fill left out)     806,474
+cells at 52% utilization                           1,550,912
+13 SRAMs, their halos inside the core, keep-out    1,241,332
+core at 52%                                        2,792,244
+=================================================  ==============
+
+That is a square core of 1,671.0 um. With the 360 um that each side of the
+die adds (the 40 um gap to the pads, the 180 um pad cells, the 70 um bond
+pads and the 70 um for the seal ring), the die is 2,391.0 um square, 5,716,881
+um2. On the site and row grid the rows fill 1,666.98 um of the core's height
+(441 rows of 3.78 um from y 362.88 um) and 1,670.88 um of its width (3,481
+sites of 0.48 um), where run d1's cells read 52.2%. The 16 pads of a side
+(80 um each) take 1,280 um of the 1,751.0 um between the corner cells, so
+the core still sets the die. This die area is the derivative's outline goal
+once the limits take it; until then the derivative's settings keep the
+estimated 1,667 um core of its first pass, and the utilization check reports
+the figure as open.
