@@ -2,7 +2,7 @@
 # bench, and release 1.1's flow on the derivative's settings and build
 # folder, included by the top Makefile
 
-.PHONY: acs8-src acs8-synth acs8-place acs8-equiv acs8-backend acs8-gds acs8-handoff acs8-checks acs8-tests \
+.PHONY: acs8-src acs8-synth acs8-place acs8-equiv acs8-backend acs8-gds acs8-handoff acs8-checks acs8-tests acs8-record \
     acs8-signoff acs8-function acs8-ci acs8-image
 
 ACS8 := build/acs8
@@ -72,3 +72,13 @@ acs8-function: $(ACS8_SRC)/patched
 acs8-ci: acs8-function acs8-place
 	$(ACS8_MAKE) early equiv equiv-test
 include acs8/acs8_faults.mk
+
+# IR maps of the derivative's layout and its placed and routed pictures into
+# runs/, after make acs8-signoff
+acs8-record:
+	test -f $(ACS8)/ir_maps/ir_maps.rst -a -f $(ACS8)/4_place.png -a -f $(ACS8)/final.png
+	for rail in vdd vss; do cp $(ACS8)/ir_maps/ir_maps_$$rail.png runs/acs8_ir_maps_$$rail.png; done
+	sed -e 's/ir_maps_\(vdd\|vss\)\.png/acs8_ir_maps_\1.png/' -e 's/make ir-maps-record/make acs8-record/' \
+	    $(ACS8)/ir_maps/ir_maps.rst > runs/acs8_ir_maps.rst
+	cp $(ACS8)/4_place.png runs/acs8_placed.png
+	cp $(ACS8)/final.png runs/acs8_routed.png
