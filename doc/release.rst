@@ -1,6 +1,24 @@
 Stratford-TCMD release notes
 ============================
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is the ACS width 8 derivative: release 1.2.1's chip and
+function, INPUT_MAP included, with the ACS array at eight states a cycle,
+laid out from scratch by the project's flow on an outline of its own
+(sign-off level tcm_chip_acs8, ``make acs8-signoff``). Its RTL is frozen:
+release 1.1's rtl/ with eco/eco1/rtl.patch and acs8/width.patch. It is not
+released. The specification's section Release 2.0 describes it, and
+runs/2026-12-25_acs8_first_pass.rst records its first complete pass (run
+d1): 38,552 cells at the first synthesis, 7.191 cycles per 4D symbol against
+the goal of 7.5, sign-off timing met in every mode and corner (setup
++0.041 ns slow, hold +0.074 ns fast), 50.1 mW at the virus power and 5.35 mV
+of drop at 1.25 times it, DRC and LVS clean. Open before release: the
+layout on the outline at 52% derived from that route (core 1,671.0 um, die
+2,391.0 um square, 5,716,881 um2), its die-area goal in the limits, and
+closure there.
+
 Release 1.2.1
 -------------
 

@@ -200,6 +200,36 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 41,937 placed / 719,108 um2 (52.4%)
      - 2026-12-25_release_1.2.1.rst
+   * - 2026-12-25 09:40
+     - c89ae8b with eco/eco1 (flow commit 63dba33), run r6
+     - release of both layouts after the flow's settings file and band heights became settings (design review D1): both SIGNOFF PASS, final DEFs byte for byte as in r5
+     - +0.103 (sign-off, ECO)
+     - 0.0
+     - +0.078 (sign-off, ECO)
+     - not run again (incremental ECO routing)
+     - 0 (DRC and LVS pass)
+     - 41,937 placed / 719,108 um2 (52.4%)
+     - 2026-12-25_acs8_first_pass.rst
+   * - 2026-12-25 09:46
+     - derivative at ACS_WIDTH 8 (43d054d), run d1
+     - global placement on the estimated 1,667 um core; first synthesis 38,552 cells (38,327 in the first synthesis of 2026-12-23)
+     - +0.204
+     - 0.0
+     - -0.614 (before the tree)
+     - not routed
+     - not routed
+     - 46,184 placed / 754,662 um2 (49.3%)
+     - 2026-12-25_acs8_first_pass.rst
+   * - 2026-12-25 10:09
+     - derivative at ACS_WIDTH 8 (43d054d, again at f61666a), run d1
+     - first complete pass: routed, GDS, sign-off of tcm_chip_acs8 (29 passed, record failed before its row was committed) and every project check passed
+     - +0.041 (sign-off)
+     - 0.0
+     - +0.074 (sign-off)
+     - 0 edges (13 gcells one track over)
+     - 0 (DRC with extra rules, LVS pass)
+     - 49,598 placed / 806,474 um2 (52.7% of the estimated core)
+     - 2026-12-25_acs8_first_pass.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 
@@ -211,3 +241,7 @@ Runs on the RTL alone have none of the table's figures and are listed here:
   eight faults planted in the patched input map and INPUT_MAP, each caught by
   the bench run that it names, and both runs passing without a fault (``make
   eco1-faults``, 2026-12-25_eco1_faults.rst)
+* 2026-12-25 10:30, the derivative's RTL (43d054d): a B step issued in
+  reverse order stops the virus run on read_before_write_early, and the run
+  passes without the fault (``make acs8-faults``,
+  2026-12-25_acs8_read_before_write.rst)

@@ -67,13 +67,31 @@ passed on the ECO's layout in the same run (clocks, clock-buffer IR drop, IR
 maps, hand-off read-back, pinout, four-state start, utilization and
 floorplan, scan shift through the ECO's chain list), each with its
 bad-input test. Release 1.2 (run r3) missed both size goals and is not
-signed off; release 1.2.1 replaces it with the same function. Nothing stands
-in signoff/pending.
+signed off; release 1.2.1 replaces it with the same function. Nothing of
+either release stands in signoff/pending.
 
-The lock check passes in the working checkout for both configurations. The
-RTL of release 1.1 is frozen at commit c89ae8b; release 1.2.1's RTL and bench
-changes are the patches in eco/eco1. The releases and their open items are
-described in doc/release.rst.
+Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is in progress:
+release 1.2.1's chip and function at eight ACS states a cycle, laid out
+from scratch on its own outline. Its RTL is frozen (release 1.1's rtl/ with
+eco/eco1/rtl.patch and acs8/width.patch), and its first complete pass (run
+d1, the derivative's build at commit f61666a, runs/2026-12-25_acs8_first_pass.rst)
+is routed with GDS, and its sign-off run in every mode passed 29 checks;
+only the record check failed, as the derivative's row in runs/signoff.csv
+was not yet committed. The virus run gives
+7.191 cycles per 4D symbol against 7.5, setup +0.041 ns and hold +0.074 ns
+at the worst corners, 50.1 mW at the virus power, 5.35 mV of drop at 1.25
+times it, core skew 0.530 ns. Open: the layout stands on the plan's
+estimated 1,667 um core, where utilization reads 52.7%; the outline at 52%
+from this route (core 1,671.0 um, die 2,391.0 um square, 5,716,881 um2) is
+derived in the specification but not yet locked or laid out, so closure and
+release 2.0 follow on that outline. This is the one row of signoff/pending
+(acs8:utilization, a project item, since no sign-off check fails on it).
+
+The lock check passes in the working checkout for all three configurations.
+The RTL of release 1.1 is frozen at commit c89ae8b; release 1.2.1's RTL and
+bench changes are the patches in eco/eco1, and the derivative's is
+acs8/width.patch after them. The releases and their open items are described
+in doc/release.rst.
 
 ## Building and testing
 
@@ -88,8 +106,9 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 | `make unit` | the unit benches in tests/unit of the memories with their clocks and resets, of the top-level units and of the decoder tile at ACS_WIDTH 8 and 4, about two minutes on four threads |
 | `make model` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
-| `make signoff` | the whole chip from a clean checkout to GDS and the ECO 1 layout, then for each `signoff run` (signoff/tcm_chip.toml, signoff/tcm_chip_eco1.toml) and the project's own checks (clocks, clock-buffer IR drop, IR maps, hand-off views, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | the whole chip from a clean checkout to GDS, the ECO 1 layout and the ACS width 8 derivative's layout, then for each `signoff run` (signoff/tcm_chip.toml, signoff/tcm_chip_eco1.toml, signoff/tcm_chip_acs8.toml) and the project's own checks (clocks, clock-buffer IR drop, IR maps, hand-off views, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make eco1-signoff` | ECO 1 alone: the patched copy of the RTL and bench (`make eco1-src`), its resynthesis, the changed cones resynthesised against release 1.1's routed timing and the ECO stage on that database in build/eco1 (`make eco1`), its GDS and hand-off views (`make eco1-handoff`), sign-off and the project's checks on it; `make eco1-image` draws the ECO's cells, `make eco1-nets` sorts its rerouted nets, `make eco1-faults` runs the faults planted in its logic (outside CI) |
+| `make acs8-signoff` | the ACS width 8 derivative alone (release 2.0, in progress): the patched copy of the RTL and bench (`make acs8-src`: release 1.1's rtl/ and tb/ with ECO 1's patches and acs8/width.patch), release 1.1's flow on acs8/settings.tcl in build/acs8 (`make acs8-place`, `make acs8-backend`, `make acs8-handoff`), sign-off of tcm_chip_acs8 and the project's checks on its layout; `make acs8-ci` is its part of CI, `make acs8-image` draws the placed and routed layout, `make acs8-faults` runs the read-before-write fault planted in its RTL (outside CI) |
 | `make mutant-proofs` | property proofs of the mutants that survive sign-off's draw (tests/formal, outside CI, 600 s a proof) |
 | `make handoff` | the hand-off views in build/flow/handoff: GDS with seal ring and fill, netlist with and without physical cells, SPEF at slow, typical and fast extraction, the SDC of each mode, LEF abstract, Liberty timing models at slow, typical and fast, and doc/pinout.rst checked against the layout; `make check-handoff` reads them back |
 | `make ir-maps` | static IR drop of both rails at 1.25 times the virus power from sign-off's instance power, maps and worst instances, and the check against 2% and 1.5% at clock cells |
@@ -111,6 +130,7 @@ is fine); every result is rebuilt from committed files.
 | tools/ | everything specific to the synthesis and layout tools |
 | scripts/ | the project's own checks |
 | eco/ | ECO 1: RTL and bench patches, the patched copy's design description, its test vectors and make rules |
-| signoff/ | sign-off configurations of both releases, locked limits, open items |
+| acs8/ | release 2.0, the ACS width 8 derivative: its RTL patch, layout settings, design description, planted fault and make rules |
+| signoff/ | sign-off configurations of the releases and the derivative, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review, pinout |
 | runs/ | table of runs and a record of each run that decided something |
