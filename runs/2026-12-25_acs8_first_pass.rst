@@ -35,6 +35,21 @@ and ECO 1's 58e572af262c973fb72b64f5ab03921f1eaab4ee7a62d33a8fc2229cfeb05669,
 and both ended SIGNOFF PASS at the release bars (tcm_chip 30 passed,
 tcm_chip_eco1 31 passed), with every project check passed on both layouts.
 
+Run r7 built a clean checkout of c21056b (the derivative's RTL frozen, all
+three layouts in ``make signoff``) from an empty folder with one ``make
+signoff SIGNOFF_ARGS=--release`` at 8 threads, 12:27 to 14:43 UTC (136
+minutes; its release flow ran beside run d1's sign-off, and a CI lane of the
+derivative ran beside its ECO sign-off): release 1.1's and ECO 1's final DEFs
+again byte for byte (578b74bf... and 58e572af...), both SIGNOFF PASS at the
+release bars (30 and 31 passed), and the derivative's final DEF byte for byte
+run d1's (65524bec...). Its tcm_chip_acs8 run at the release bars gave
+``SIGNOFF FAIL tcm_chip_acs8 (not signed off): 28 passed; failed: record;
+not applicable: lock, frozen, rebuilt, levels, faults`` (the checkout
+predates the derivative's row in runs/signoff.csv, and the lock is not
+applicable beside a clean checkout), and every project check passed on its
+layout with its bad-input test. The make ended with exit 2 for that one
+sign-off failure.
+
 Cells
 -----
 

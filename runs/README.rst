@@ -230,6 +230,16 @@ each run is in the .rst file named in the last column.
      - 0 (DRC with extra rules, LVS pass)
      - 49,598 placed / 806,474 um2 (52.7% of the estimated core)
      - 2026-12-25_acs8_first_pass.rst
+   * - 2026-12-25 12:27
+     - c89ae8b with eco/eco1, and the derivative (c21056b), run r7
+     - clean make signoff of all three layouts: release 1.1 and ECO 1 SIGNOFF PASS at the release bars (final DEFs byte for byte as in r5); the derivative's final DEF byte for byte run d1's, tcm_chip_acs8 28 passed with only record failed (no row in that checkout)
+     - +0.041 (sign-off, derivative)
+     - 0.0
+     - +0.074 (sign-off, derivative)
+     - 0 edges (derivative)
+     - 0 (DRC and LVS pass on all three)
+     - 49,598 placed / 806,474 um2 (derivative)
+     - 2026-12-25_acs8_first_pass.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 

@@ -70,6 +70,12 @@ bad-input test. Release 1.2 (run r3) missed both size goals and is not
 signed off; release 1.2.1 replaces it with the same function. Nothing of
 either release stands in signoff/pending.
 
+Since the flow's settings file became a make variable for the derivative,
+runs r6 and r7 (clean checkouts of 63dba33 and c21056b, one `make signoff
+SIGNOFF_ARGS=--release` each, r7 with all three layouts) gave release 1.1's
+and ECO 1's final DEFs byte for byte (sha256 578b74bf... and 58e572af...) and
+SIGNOFF PASS for both at the release bars, with every project check passed.
+
 Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is in progress:
 release 1.2.1's chip and function at eight ACS states a cycle, laid out
 from scratch on its own outline. Its RTL is frozen (release 1.1's rtl/ with
@@ -77,7 +83,9 @@ eco/eco1/rtl.patch and acs8/width.patch), and its first complete pass (run
 d1, the derivative's build at commit f61666a, runs/2026-12-25_acs8_first_pass.rst)
 is routed with GDS, and its sign-off run in every mode passed 29 checks;
 only the record check failed, as the derivative's row in runs/signoff.csv
-was not yet committed. The virus run gives
+was not yet committed. Run r7 laid it out again from a clean checkout to the
+same final DEF, with the same single failure at the release bars (28 passed,
+lock not applicable there) and every project check passed. The virus run gives
 7.191 cycles per 4D symbol against 7.5, setup +0.041 ns and hold +0.074 ns
 at the worst corners, 50.1 mW at the virus power, 5.35 mV of drop at 1.25
 times it, core skew 0.530 ns. Open: the layout stands on the plan's
@@ -102,7 +110,7 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the RTL and bench, the unit benches, the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run; 15.4 minutes alone on the 15-core build machine (.ci/run with an empty HOME, at commit 31cdb57) |
+| `make ci` | the test command, in two lanes of 7 threads: function checks of the RTL and bench (release 1.1: lock, design, bench, coverage, mutants; ECO 1: lock, design, bench; the ACS width 8 derivative: lock, design, bench, coverage, mutants), the unit benches, the flow through global placement with its checks, equivalence of the placed netlist and the early sign-off run for release 1.1 and for the derivative; 13.8 minutes alone on the 15-core build machine (.ci/run with an empty HOME, at commit c549949) |
 | `make unit` | the unit benches in tests/unit of the memories with their clocks and resets, of the top-level units and of the decoder tile at ACS_WIDTH 8 and 4, about two minutes on four threads |
 | `make model` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
