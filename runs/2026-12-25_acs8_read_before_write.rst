@@ -59,14 +59,19 @@ failed on the bench's own output check, with 20 errors at the sink.
 The check seen to fail
 ----------------------
 
-The target was run three more times on bad inputs, each of which it must
-fail (exit 2 from make in each case):
+The target was run twice more on bad inputs, each of which it must fail
+(exit 2 from make both times). The first run had two bad patches beside the
+fault, and ended with 1 of 3 caught, FAIL:
 
-* a no-op patch (a comment changed) beside the fault: the run passed, so the
-  no-op was not caught, 1 of 3 caught, FAIL;
+* a no-op patch (a comment changed): the run passed, so the no-op was not
+  caught;
 * the fault's patch naming read_before_write_late: the run stopped on the
-  early assertion, not the named one, so the fault was not caught, FAIL;
-* the simulator replaced by a missing program (POPPY=/nonexistent/poppy):
+  early assertion, not the named one, so it was not caught.
+
+The second run had the fault alone, with
+
+* the simulator replaced by a missing program (tools/tools.mk's simulator
+  variable set on make's command line to a path that does not exist):
   the reference run and the fault did not run (exit 127), 0 of 1 caught and
   no reference passed, FAIL.
 
