@@ -48,7 +48,10 @@ not applicable: lock, frozen, rebuilt, levels, faults`` (the checkout
 predates the derivative's row in runs/signoff.csv, and the lock is not
 applicable beside a clean checkout), and every project check passed on its
 layout with its bad-input test. The make ended with exit 2 for that one
-sign-off failure.
+sign-off failure. With the row committed, ``signoff run --only bench,size,
+placement,slack,exceptions,power,routing,constrained,record`` on run r7's
+derivative build (working checkout at 10b22fa, 14:59 UTC) passed all nine,
+the record check 15 of 15 items.
 
 Cells
 -----
