@@ -43,6 +43,174 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_skew -apply_ndr none
 read_modes {func bist shift}
 estimate_parasitics -placement
 
+# gated branches
+# Behind each clock gate the builder makes a tree of its own, sized for the
+# placement's wire estimate: an ACS metric cell's ten registers, spread over
+# up to 300 um of the ACS band, got four levels of inverters of size 1 and 2.
+# On the routed wires those branches come out late. In the derivative's
+# first pass (run d1) the core registers' skew was 0.312 ns at the slow
+# corner after the tree and 0.622 ns after detailed routing: the latest
+# registers were all behind ACS cell gates, whose branches from gate to
+# register took 0.60 ns routed against 0.43 ns estimated, while the
+# earliest, ungated, moved by 0.02 ns on average. Where the settings ask
+# for it, every buffer and inverter below gated_branch_size behind a clock
+# gate, and the one that drives the gate's clock pin, takes that size.
+proc size_gated_branches {size} {
+    set sized 0
+    set block [ord::get_db_block]
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set cells {}
+        set source [driver_of [[$gate findITerm CLK] getNet]]
+        if {$source ne "NULL"} { lappend cells [$source getInst] }
+        set pending [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {$net eq "NULL"} continue
+            foreach iterm [loads_of $net] {
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+                lappend cells $inst
+                lappend pending [[driver_of_inst $inst] getNet]
+            }
+        }
+        foreach inst $cells {
+            if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind strength]} continue
+            if {$strength >= $size} continue
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$size]
+            incr sized
+        }
+    }
+    return $sized
+}
+proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "[$inst getName] has no output"
+}
+if {$gated_branch_size > 0} {
+    set sized [size_gated_branches $gated_branch_size]
+    puts "gated branches: $sized buffers and inverters made size $gated_branch_size"
+    figure gated_branch_cells_sized $sized
+    estimate_parasitics -placement
+}
+
+# registers behind the clock gates
+# The builder balances a clock gate's pin as one sink and not the registers
+# behind it, whose branches take 0.25 to 0.45 ns, so whole gated groups stand
+# at either end of the core registers' spread. In the derivative on its 52%
+# outline (run d2, before this step) the spread after the tree was 2.078 to
+# 2.487 ns at the slow corner: the latest registers were behind tile 1's ACS
+# cell and stage gates, the earliest behind tile 0's subset-metric gates.
+# After detailed routing it was 0.615 ns, against 0.6, with the gated ACS
+# branches 0.08 ns later on average and up to 0.2 ns later than estimated.
+# Where the settings give a window, each gate of the core clock whose
+# registers end later than the median of all core registers plus the window
+# moves up its branch a level at a time, and each whose registers start
+# earlier than the median less the window takes a buffer ahead of its clock
+# pin, as long as its latest register stays inside the window. The SRAM
+# clock gates lead on purpose and are left to the next step.
+proc register_arrival {iterm} {
+    set edges [lsearch -all -inline -regexp [lmap edge {rise fall} { get_property [get_pins [pin_name $iterm]] arrival_max_$edge }] {^[0-9.eE+-]+$}]
+    if {![llength $edges]} { return "" }
+    return [tcl::mathfunc::min {*}$edges]
+}
+proc gate_registers {gate} {
+    set registers {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend pending [[driver_of_inst $inst] getNet]
+            } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+proc core_clock_registers {} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {"core_clk" ni [get_full_name [get_property [get_pins [pin_name $clock]] clocks]]} continue
+        lappend registers $clock
+    }
+    return $registers
+}
+proc group_span {registers} {
+    set values [lsearch -all -inline -not [lmap iterm $registers { register_arrival $iterm }] ""]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+proc balance_gated_groups {window} {
+    set values [lsort -real [lsearch -all -inline -not [lmap iterm [core_clock_registers] { register_arrival $iterm }] ""]]
+    set median [lindex $values [expr {[llength $values] / 2}]]
+    set low [expr {$median - $window}]
+    set high [expr {$median + $window}]
+    puts [format "gated groups: core registers %.3f to %.3f ns, median %.3f, window %.3f to %.3f" \
+        [lindex $values 0] [lindex $values end] $median $low $high]
+    set moved 0
+    set delayed 0
+    # The gates are listed first, since a move removes the buffers that it
+    # leaves driving nothing.
+    set gates [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? $inst : ""}
+    }] ""]
+    foreach gate $gates {
+        if {[regexp {u_(a_)?macro_gate[./]u_icg$} [$gate getName]]} continue
+        set registers [gate_registers $gate]
+        if {![llength $registers]} continue
+        if {"core_clk" ni [get_full_name [get_property [get_pins [pin_name [lindex $registers 0]]] clocks]]} continue
+        set clock_pin [$gate findITerm CLK]
+        lassign [group_span $registers] first last
+        if {$last > $high} {
+            foreach net [lrange [tree_path $clock_pin] 1 end] {
+                if {$last <= $high} break
+                if {[llength [loads_of $net]] >= $::fanout_limit} continue
+                move_load $clock_pin $net
+                estimate_parasitics -placement
+                lassign [group_span $registers] first last
+                incr moved
+            }
+        }
+        set count 0
+        while {$first < $low && $count < 4} {
+            insert_buffer -load_pins [get_pins [pin_name $clock_pin]] -buffer_cell sg13g2_buf_2 \
+                -buffer_name gate_delay -net_name gate_delay_net
+            estimate_parasitics -placement
+            lassign [group_span $registers] new_first new_last
+            incr count
+            incr delayed
+            if {$new_last > $high} {
+                # one buffer too many: take it off again
+                set buffer [[driver_of [$clock_pin getNet]] getInst]
+                set above [[$buffer findITerm A] getNet]
+                set below [$clock_pin getNet]
+                $clock_pin disconnect
+                $clock_pin connect $above
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $below
+                estimate_parasitics -placement
+                incr delayed -1
+                break
+            }
+            set first $new_first
+            set last $new_last
+        }
+    }
+    set values [lsort -real [lsearch -all -inline -not [lmap iterm [core_clock_registers] { register_arrival $iterm }] ""]]
+    puts [format "gated groups: %d gate moves up, %d delay buffers; core registers %.3f to %.3f ns" \
+        $moved $delayed [lindex $values 0] [lindex $values end]]
+    figure gate_moves_up $moved
+    figure gate_delay_buffers $delayed
+}
+
 # forwarded clock back on the output registers' branch
 # It joins the leaf net of the most output registers, or when that leaf is
 # full the nearest net above it with the same edge, so it leaves the tree
@@ -105,6 +273,11 @@ estimate_parasitics -placement
 
 # SRAM clocks ahead of their registers
 source [file join [file dirname [info script]] sram_clock.tcl]
+
+# gated groups balanced on the finished tree, ahead of repair
+if {$gate_balance_window > 0} {
+    balance_gated_groups $gate_balance_window
+}
 
 # repair
 # Setup and hold are mended in every mode at both corners. Hold keeps a

@@ -6,7 +6,13 @@ read_mode $::env(SDC) func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+# Where the settings ask for it, the placer also spreads cells from the
+# gcells that its routing estimate finds over capacity.
+if {$place_routability} {
+    global_placement -timing_driven -routability_driven -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 
 # Buffers that timing repair adds during placement can land on the keep-out,
 # whose blockage only the spreading sees, so they are moved out to its

@@ -51,3 +51,14 @@ set metal5_pitch 12.0
 
 # placement
 set place_density 0.55
+# 1: the placement is routability-driven as well as timing-driven
+set place_routability 0
+
+# clock trees
+# Buffers and inverters below this size behind a clock gate are made this
+# size once the tree is built; 0 keeps the tree builder's sizes.
+set gated_branch_size 0
+# Clock gates of the core clock whose registers end later or start earlier
+# than the median of the core registers by more than this window (ns) are
+# moved up their branch or delayed; 0 leaves them where the builder put them.
+set gate_balance_window 0
