@@ -6,10 +6,10 @@ set design tcm_chip
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan: the core is square and everything else follows from its side.
-# The outline is fixed at RTL freeze from the measured cell area; until then
-# the side is the plan's estimate from about 800,000 um2 of routed cells.
-set core_side 1667.0
-set outline_final 0
+# The outline is fixed at RTL freeze from the measured cell area: 52% from
+# the frozen RTL's first complete route (806,474 um2 of routed cells).
+set core_side 1671.0
+set outline_final 1
 set core_gap 40.0
 set io_length 180.0
 set io_bondpad 70.0
@@ -24,7 +24,9 @@ set channel_height 210.0
 # both at 0 the tiles split the core less the channel equally and the bands
 # follow from the strips, otherwise the channel takes what the tiles leave
 set acs_band_0 262.0
-set acs_band_1 298.0
+# On the 52% outline (441 rows) the one row that the core gains over the
+# first pass's 440 goes to tile 1's ACS band, the densest band.
+set acs_band_1 301.78
 set strip_gap 60.0
 set outer_gap 20.0
 set strip_west 30.0
@@ -53,3 +55,14 @@ set metal5_pitch 12.0
 
 # placement
 set place_density 0.55
+# 1: the placement is routability-driven as well as timing-driven
+set place_routability 1
+
+# clock trees
+# Buffers and inverters below this size behind a clock gate are made this
+# size once the tree is built; 0 keeps the tree builder's sizes.
+set gated_branch_size 4
+# Clock gates of the core clock whose registers end later or start earlier
+# than the median of the core registers by more than this window (ns) are
+# moved up their branch or delayed; 0 leaves them where the builder put them.
+set gate_balance_window 0.12
