@@ -2,7 +2,7 @@
 # bench, and release 1.1's flow on the derivative's settings and build
 # folder, included by the top Makefile
 
-.PHONY: acs8-src acs8-synth acs8-place acs8-equiv acs8-backend acs8-gds acs8-handoff acs8-checks acs8-tests acs8-record \
+.PHONY: acs8-src acs8-synth acs8-place acs8-equiv acs8-backend acs8-gds acs8-handoff acs8-handoff-copy acs8-checks acs8-tests acs8-record \
     acs8-signoff acs8-function acs8-ci acs8-image
 
 ACS8 := build/acs8
@@ -45,6 +45,13 @@ acs8-gds: acs8-backend
 
 acs8-handoff: acs8-gds
 	$(ACS8_MAKE) handoff
+
+# LEF and Liberty views of release 2.0, held to the built ones by sign-off,
+# and the derivative's pinout table with the pads' coordinates on its die
+acs8-handoff-copy: acs8-handoff
+	mkdir -p handoff/acs8
+	cp $(ACS8)/handoff/tcm_chip.lef $(foreach corner,$(VIEW_CORNERS),$(ACS8)/handoff/tcm_chip_$(corner).lib) \
+	    $(ACS8)/handoff/pinout.rst handoff/acs8/
 
 acs8-checks: acs8-handoff
 	$(ACS8_MAKE) -k finish-checks

@@ -88,3 +88,13 @@ uncertainty_ns = [0.05, 0.3]
 name = ["u_pad_link_out_clk/pad", "u_pad_link_out_valid/pad", "u_pad_link_out_data_*/pad", "u_pad_link_in_ready/pad",
         "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "the board's 5 pF at every output, which the port budgets assume, lies above the output pads' Liberty limits (0.66 to 4.2 pF and 1.2 ns) and inside their delay tables, and the slew that it gives is in the timing of each output"
+
+# hand-off views of release 2.0 kept in handoff/acs8/, copied there by make
+# acs8-handoff-copy from the derivative's build
+[[rebuilt]]
+committed = "handoff/acs8/tcm_chip.lef"
+built = "$build/handoff/tcm_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/acs8/tcm_chip_*.lib"
+built = "$build/handoff/tcm_chip_*.lib"
