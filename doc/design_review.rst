@@ -204,8 +204,8 @@ from the review of the first complete sign-off.
 Floorplan of the 52% outline
 ----------------------------
 
-The floorplan of the 1,620 um core (doc/spec.rst, Floorplan, Area and
-Regions) was reviewed once, from the requirements and the specification
+The floorplan of the 1,620 um core (the specification, sections Floorplan,
+Area and Regions) was reviewed once, from the requirements and the specification
 alone, before the layout that signs it off. Run s10 (flow of
 commit c12228d) was the first layout of it, run r1 (commit 60da2e0) the
 first to sign off, and run r2 (commit 2c731d9), with the ECO stage's clock
@@ -421,12 +421,19 @@ its sign-off configuration tcm_chip_acs8.
      - Where the duplication is needed, it starts at the select's control
        registers (group, phase and block-0 forcing), one copy per four ACS
        units inside u_acs, since registers are kept as written. The first
-       cycle met at placement and after the clock tree in the first pass,
-       so the derivative's RTL carries no duplication (doc/spec.rst,
-       Release 2.0).
-     - the first cycle's slack at placement and after the tree in the
-       derivative's first pass (runs/2026-12-25_acs8_first_pass.rst);
-       equivalence at placement and at sign-off
+       cycle met in the first pass (+0.204 ns placed), but on the 52%
+       outline it read -0.104 ns placed, so acs8/select_copies.patch makes
+       the duplication: two copies of the six select registers in u_acs,
+       loaded from the control's next values under its reset, lanes 0 to 3
+       on one and 4 to 7 on the other (the specification, section Release
+       2.0). Placed slack with the copies: +0.502 ns. The first cycle is
+       still the worst core path after detailed routing (-0.036 ns before
+       the ECO round, run d2), which the round mends.
+     - the first cycle's slack at each stage in runs d1 and d2
+       (runs/2026-12-25_acs8_first_pass.rst,
+       runs/2026-12-25_release_2.0.rst); assertion select_copy_equal in
+       sign-off's bench; the planted fault late_select_copy (make
+       acs8-faults); sign-off's equiv and rtl checks of tcm_chip_acs8
    * - D3
      - The read-before-write check is an immediate assertion in tcm_acs
        over tag registers that feed nothing. Synthesis drops it and the

@@ -1167,14 +1167,43 @@ MHz. No stall cycle is added per step.
 
 Each predecessor metric now drives eight adders instead of four. The first
 ACS cycle (the row or column select, the subset-metric select, the 10-bit
-add and two compare levels) starts at the tile control's group and phase
-registers in the symbol band. In the first pass it met at placement (+0.204
-ns at the slow corner, the worst path of core_clk, from u_tile0.u_ctrl's
-group[0] into u_acs's low register) and after the clock tree, so the
-derivative's RTL carries no duplicated select. If a later layout misses
-there, the select is duplicated from its control registers (group, phase
-and the block-0 forcing), one copy per four ACS units inside u_acs, since
-synthesis keeps registers as written but merges identical logic.
+add and two compare levels) starts at the select registers of the tile
+control: group, half, phase_b, first_step, second_step and block0. In the
+first pass it met at placement (+0.204 ns at the slow corner), but on the
+52% outline it read -0.104 ns at placement (u_tile0.u_ctrl.first_step to
+u_acs.low[40]), below the 0.1 ns at which the select is duplicated. So
+acs8/select_copies.patch gives the array its own copies of those six
+registers, one copy per four lanes (two at width 8): the tile control puts
+out their next values and loads its own registers from them, and each copy
+loads the same next values under the control's reset, so that every copy
+equals the control's registers in every cycle. Lanes 4c to 4c + 3 take the
+row or column select, the start forcing and the subset select from copy c.
+Synthesis keeps registers as written, so each copy drives a select of its
+own and each predecessor bit drives four adders a copy. Immediate assertion
+select_copy_equal in tcm_acs checks the copies against the control's
+registers in the chip-level bench, and a planted fault that loads one copy
+from the wrong next value stops the virus run on it (``make acs8-faults``,
+fault late_select_copy). With the copies the placed slack was +0.502 ns.
+
+Traceback enables
+~~~~~~~~~~~~~~~~~
+
+In release 1.1 a decode step of the traceback picks the decision from the
+word in its read register and enables only the predecessor's bank, d >> 1
+(section Traceback timing). At width 8, in the first pass, that enable ran
+from the traceback's state through the 16-to-1 select of the four read
+registers and the bank decode to the bank's clock gate, 250 um across tile
+1's taller ACS band, and the gate's clock, which climbs the tree so that its
+SRAM leads its registers, arrived 1.18 ns ahead of the launch: -0.082 ns
+after detailed routing on u_tile1.u_decbank1 and -0.03 ns on u_decbank0
+(run d1). The derivative reads all four banks on every decode step
+(acs8/traceback_read.patch): bank_read is all ones there, and the word of
+the predecessor's bank is picked by state[5:4] once state has moved, as
+before. No bank enable or clock-gate enable waits for a decision, and no
+path runs from a read register into SRAM pins. The ACS pass and the
+traceback never overlap, so no decision write is displaced, and the
+function at the ports is the same. Each decode step reads three more banks,
+a cost that release 2.0's power figures include.
 
 The first synthesis of the derivative (commit 43d054d) gave 38,552 cells
 with 6,095 registers, against 38,327 and 5,947 in the first synthesis of the
@@ -1187,42 +1216,54 @@ Outline and bands
 
 The arrangement is release 1.1's: tile 0 south, tile 1 mirrored north, the
 centre channel, the east block, the keep-out in the north-east corner, the
-same SRAM strips, orientations, pad order, halos and power grid. Until the
-outline is fixed from the frozen RTL's first complete route, the core is the
-plan's estimate: about 800,000 um2 of routed cells (release 1.1's 719,000
-plus about 80,000 for the doubled ACS arrays) at 52% of what the SRAMs,
-halos and keep-out leave (1,241,332 um2) is a core of 1,667 um and a die of
-2,387 um. Its rows fill 1,663.20 um of the height (440 rows) and 1,666.56 um
-of the width.
+same SRAM strips, orientations, pad order, halos and power grid. The first
+pass (run d1) stood on the plan's estimate: about 800,000 um2 of routed
+cells (release 1.1's 719,000 plus about 80,000 for the doubled ACS arrays)
+at 52% of what the SRAMs, halos and keep-out leave (1,241,332 um2), a core
+of 1,667 um whose rows fill 1,663.20 um of the height (440 rows). Release
+2.0 stands on the outline at 52% derived from that route (section RTL
+freeze and outline): a core of 1,671.0 um whose rows fill 1,666.98 um of
+the height (441 rows) and 1,670.88 um of the width.
 
-The height that the larger core gains goes to the two ACS bands, the
-densest part of release 1.1's chip (66% and 70% in its first complete route)
-and now with twice the adders. Tile 1's ACS band ends at the keep-out (about
-1,250 um wide against tile 0's 1,590 um), so it is taller than tile 0's by
-36 um, within the 28 to 40 um that the width ratio asks. The bands do not
-fit in the 47 um that the outline gains, so the symbol bands give 5 um each
-(85 to 80 um, 56% dense at global placement); the channel keeps its 210 um.
+The height that the larger core gains over release 1.1's goes to the two
+ACS bands, the densest part of release 1.1's chip (66% and 70% in its first
+complete route) and now with twice the adders. Tile 1's ACS band ends at
+the keep-out (about 1,250 um wide against tile 0's 1,590 um), so it is
+taller than tile 0's, by 28 to 40 um as the width ratio asks. The bands do
+not fit in what the outline gains over release 1.1's, so the symbol bands
+give 5 um each (85 to 80 um, 56% dense at global placement), and the
+channel keeps its 210 um. On 441 rows the one row (3.78 um) that the core
+gains over the first pass goes to tile 1's ACS band, 298.0 to 301.78 um: it
+is the densest band (68.6% in the first pass, against its bound of 70%),
+it held most of the first pass's congested gcells, and the select copies
+add their logic to both ACS bands. Tile 0's band stays 262.0 um (60.0% in
+the first pass against 66%), and the channel 210.4 um.
 
 =====================  ==============  ==============  ==================
-band                   release 1.1     derivative      density at global
+band                   release 1.1     release 2.0     density at global
                        (um)            (um)            placement
 =====================  ==============  ==============  ==================
-tile 0 ACS band        250.7           262.0           60.0%
-tile 1 ACS band        250.7           298.0           68.6%
-symbol bands           85.0            80.0            56.5%, 56.2%
-centre channel         210.0           210.5           (not fenced whole)
+tile 0 ACS band        250.7           262.0           63.7%
+tile 1 ACS band        250.7           301.78          69.7%
+symbol bands           85.0            80.0            56.2%, 56.0%
+centre channel         210.0           210.4           (not fenced whole)
 =====================  ==============  ==============  ==================
 
-The densities are those of ``make acs8-place`` (cells in each fence over the
-area beside its macros, commit 43d054d at 6 threads), and they stay below
-release 1.1's first complete route (66% and 70%), as the plan asks.
+The densities are those of ``make acs8-place`` on the final RTL and
+settings (cells in each fence over the area beside its macros, run d2 at
+commit d025456, 8 threads), and they stay below release 1.1's first
+complete route (66% and 70%), as the plan asks. The select copies raised
+tile 0's band from 60.0% to 63.7%. Placement there is routability-driven as
+well as timing-driven, since without it the select copies left 97 gcells
+over capacity in the ACS bands at global route; with it 59 are over, by
+one to three tracks (37 in tile 0's band, 22 in tile 1's), and no edge
+overflows.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's RTL is frozen: release 1.1's rtl/ (frozen at commit
-c89ae8b), eco/eco1/rtl.patch and acs8/width.patch as of commit 43d054d, with
-no further patch in acs8/. After the freeze an RTL change of the derivative
+c89ae8b), eco/eco1/rtl.patch and acs8/width.patch as of commit 43d054d. After the freeze an RTL change of the derivative
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
@@ -1249,7 +1290,13 @@ um2. On the site and row grid the rows fill 1,666.98 um of the core's height
 (441 rows of 3.78 um from y 362.88 um) and 1,670.88 um of its width (3,481
 sites of 0.48 um), where run d1's cells read 52.2%. The 16 pads of a side
 (80 um each) take 1,280 um of the 1,751.0 um between the corner cells, so
-the core still sets the die. This die area is the derivative's outline goal
-once the limits take it; until then the derivative's settings keep the
-estimated 1,667 um core of its first pass, and the utilization check reports
-the figure as open.
+the core still sets the die. This die area is the derivative's outline
+goal (die_area_um2 at most 5,717,000 in its limits), and its settings
+(acs8/settings.tcl) hold this core with the outline final.
+
+Two RTL changes came after the freeze, each a patch in acs8/ with its
+reason in its commit: acs8/traceback_read.patch (section Traceback enables,
+from run d1's routed timing) and acs8/select_copies.patch (design review
+D2, from the placed timing on this outline). Neither changes the function at
+the ports or the throughput (7.191 cycles per 4D symbol in sign-off's bench
+with both).
