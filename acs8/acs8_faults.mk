@@ -1,6 +1,6 @@
-# Faults planted in the derivative's RTL that the read-before-write
-# assertions of tcm_acs must stop in the chip-level bench (make acs8-faults,
-# outside CI), included by acs8/acs8.mk
+# Faults planted in the derivative's RTL that the assertions of tcm_acs
+# (read before write, select copies) must stop in the chip-level bench (make
+# acs8-faults, outside CI), included by acs8/acs8.mk
 
 .PHONY: acs8-faults
 

@@ -412,3 +412,52 @@ build/eco1):
 ``make eco1-handoff`` writes release 1.2.1's views to build/eco1/handoff under
 the same names as release 1.1's, and ``make eco1-handoff-copy`` copies its
 LEF and Liberty models to handoff/eco1.
+
+Release 2.0
+-----------
+
+Release 2.0 is the ACS width 8 derivative (sign-off level tcm_chip_acs8):
+the function, registers, ports, pad order and constraints of release
+1.2.1, with the add-compare-select array at eight states a cycle and a
+larger die. Its figures come from run d2 (the derivative's build at commit
+cb2da2b, signed off at the release bars; runs/2026-12-25_release_2.0.rst),
+and its views are built again by the release run from a clean checkout.
+
+* Die: 2,391.0 um square (5,716,881 um2) against release 1.2.1's 2,340.2
+  um, with a core of 1,671.0 um. Every pad keeps its side and its place in
+  the side's order, but the pads stand at a pitch of 107 um (104 um in
+  release 1.2.1), and the first bond-pad centre of each side is 387.0 um
+  from the die's corner (384.0 um); the outer bond-pad row is 105.0 um from
+  the die edge on all four sides, as before. handoff/acs8/pinout.rst gives
+  every bond-pad centre, checked against the layout by ``make pinout``'s
+  script; a package or board drawn for release 1.2.1 does not fit.
+* Throughput: 7.191 core cycles per 4D symbol (release 1.2.1: 13.05), 19.1 M
+  4D symbols or 76.5 M channel symbols a second at 137.5 MHz. The link
+  clocks, handshakes and port budgets are unchanged; the decoded bytes
+  leave on the same output link at the higher rate, and the bench's virus
+  run checks every byte at the full input rate.
+* Power at the virus workload: 51.24 mW at the typical corner (release
+  1.2.1: 42.3 mW), of which 40.85 mW is core cells and SRAMs on VDD and
+  10.39 mW pad cells. The core draws about 34 mA from VDD at the virus power
+  and 43 mA at 1.25 times it (release 1.2.1: 28 and 34 mA); size the
+  board's decoupling and the VDD supply's limit from the second figure.
+* Static drop at 1.25 times the virus power: 5.63 mV (0.47%) on VDD and
+  4.40 mV (0.37%) on VSS, 5.63 mV at the worst clock buffer
+  (runs/acs8_ir_maps.rst).
+* Timing views: handoff/acs8 holds the LEF and the Liberty models at slow,
+  typical and fast, made one corner a session as for release 1.1 (``make
+  acs8-handoff-copy``). The models read at most 0.187 ns less than the flat
+  chip at the slow corner, 0.116 ns typical and 0.078 ns fast, on the hold
+  of link_out_data[5] and link_out_valid. The LEF has the same 42 pins at
+  the new die's edge. ``make acs8-handoff`` writes the GDS, both netlists,
+  the SPEF of each corner and the SDC of each mode to build/acs8/handoff
+  under release 1.1's names.
+* Ports: no port, direction, pad cell or drive changes. The link ports'
+  registers stand within 80 ps of their mean arrival at the slow corner
+  (34 ps fast), inside the 300 ps of the board budgets, and sign-off meets
+  every port budget in func and bist.
+* Scan: three chains of 2,041 flip-flops each (release 1.2.1: 1,943, 1,943
+  and 1,945), shifting in 2,040, 2,040 and 2,041 cycles; the chain list is
+  build/acs8/scan_chains.txt.
+* Memory BIST: the same March C- over all 13 SRAMs, with the same
+  registers; it passes on the final netlist in sign-off's gate-level runs.

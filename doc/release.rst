@@ -1,23 +1,83 @@
 Stratford-TCMD release notes
 ============================
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the ACS width 8 derivative: release 1.2.1's chip and
 function, INPUT_MAP included, with the ACS array at eight states a cycle,
-laid out from scratch by the project's flow on an outline of its own
-(sign-off level tcm_chip_acs8, ``make acs8-signoff``). Its RTL is frozen:
-release 1.1's rtl/ with eco/eco1/rtl.patch and acs8/width.patch. It is not
-released. The specification's section Release 2.0 describes it, and
-runs/2026-12-25_acs8_first_pass.rst records its first complete pass (run
-d1): 38,552 cells at the first synthesis, 7.191 cycles per 4D symbol against
-the goal of 7.5, sign-off timing met in every mode and corner (setup
-+0.041 ns slow, hold +0.074 ns fast), 50.1 mW at the virus power and 5.35 mV
-of drop at 1.25 times it, DRC and LVS clean. Open before release: the
-layout on the outline at 52% derived from that route (core 1,671.0 um, die
-2,391.0 um square, 5,716,881 um2), its die-area goal in the limits, and
-closure there.
+laid out from scratch by the project's flow on an outline of its own at 52%
+utilization (sign-off level tcm_chip_acs8, ``make acs8-signoff``). Its RTL
+is release 1.1's rtl/ with eco/eco1/rtl.patch, acs8/width.patch and two
+patches made after the freeze, each with its reason: the traceback reads all
+four decision banks at each decode step (acs8/traceback_read.patch), and
+the ACS array keeps a copy of the tile control's select registers per four
+lanes (acs8/select_copies.patch, design review D2). The specification's
+section Release 2.0 describes it; runs/2026-12-25_acs8_first_pass.rst
+records the first pass (run d1) and runs/2026-12-25_release_2.0.rst the
+release layout (run d2) and the release run (r8).
+
+Verdict
+~~~~~~~
+
+Run r8 built a clean checkout of commit df62184 from an empty folder with
+one ``make signoff SIGNOFF_ARGS=--release`` at 8 threads (150 minutes):
+release 1.1's flow, ECO 1 on its layout and the derivative's flow, each
+signed off at the release bars with the project's checks on its layout.
+Release 1.1's and ECO 1's final DEFs came out byte for byte as in runs r5
+to r7 (sha256 578b74bf... and 58e572af...), and the derivative's as in run
+d2 (sha256 d81697e4527692305e94be5ff779be81fd9461f5f471f6ebf3ae96d4c1d01fe9)::
+
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tcm_chip_acs8: 30 passed; not applicable: lock, frozen, levels, faults
+
+Release 2.0 is signed off, with its die-area and throughput goals met and
+its record row renewed from its layout. Every project check passed on all
+three layouts in the same make, each with its bad-input test: clocks in
+every mode and corner, clock-buffer IR drop, IR maps at 1.25 times the virus
+power, hand-off read-back, pinout, four-state start, floorplan and
+utilization, and scan shift through three balanced chains. Memory BIST
+passes on the derivative's final netlist in sign-off's gate-level runs
+(final/test=bist and both bist_fault runs, four start states each). The
+lock is not applicable beside a clean checkout; it passes at all three
+levels in the working checkout.
+
+Main figures
+~~~~~~~~~~~~
+
+===========================  ============================================
+item                         run d2 (the release run's layout)
+===========================  ============================================
+die, core                    2,391.0 um square (5,716,881 um2, goal 5,717,000), core 1,671.0 um
+utilization                  52.8% of the core beside SRAMs, halos, keep-out
+throughput                   7.191 core cycles per 4D symbol (goal 7.5)
+setup slack                  +0.043 ns (slow, func and bist), +3.04 ns (slow, shift)
+hold slack                   +0.076 ns (fast, every mode)
+core clock                   insertion 2.47 ns, skew 0.457 ns (slow, func and bist), 0.504 ns (shift)
+cells                        40,339 at synthesis (6,123 registers), 50,378 placed
+power at the virus workload  51.24 mW (typical corner)
+IR drop                      5.63 mV VDD, 4.40 mV VSS at 1.25 times; 3.74 mV at virus power
+scan chains                  2,041, 2,041 and 2,041 flip-flops
+mutants                      28 of 30 (93%), control 18 of 20
+coverage                     99.7% of lines, 99.4% of branches
+===========================  ============================================
+
+Open items
+~~~~~~~~~~
+
+* The first ACS cycle is the worst core path: -0.036 ns after detailed
+  routing before the flow's ECO round, which mends it, and +0.056 ns at
+  sign-off.
+* Port B's BIST compare term is listed as a func crossing with its reason,
+  since a placement buffer keeps func's constant on B_BIST_EN from reaching
+  it; the buffer stays.
+* The traceback's all-bank read and the select copies cost 1.1 mW at the
+  virus workload against the first pass (51.24 against 50.13 mW).
+* The faults planted for the derivative (``make acs8-faults``) run on the
+  project's simulator only, outside sign-off.
+* Release 1.1's open items stand (port B clock lag in bist and shift,
+  east-side simultaneous switching, the spi_mosi margin of 0.043 ns).
 
 Release 1.2.1
 -------------

@@ -240,6 +240,26 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass on all three)
      - 49,598 placed / 806,474 um2 (derivative)
      - 2026-12-25_acs8_first_pass.rst
+   * - 2026-12-25 16:22
+     - derivative with acs8/traceback_read.patch and acs8/select_copies.patch (flow and settings at cb2da2b), run d2
+     - the 52% outline (core 1,671.0 um): routed, GDS, sign-off of tcm_chip_acs8 at the release bars (28 passed; crossings, rebuilt and record failed, each then fixed and passed) and every project check passed
+     - -0.036 (detailed route, before the ECO round); +0.043 (sign-off)
+     - -0.132 (detailed route); 0.0 (sign-off)
+     - +0.076 (sign-off)
+     - 0 edges (59 gcells one to three tracks over)
+     - 0 (DRC, LVS pass)
+     - 50,378 placed / 814,911 um2 (52.8%)
+     - 2026-12-25_release_2.0.rst
+   * - 2026-12-25 17:46
+     - release commit df62184, run r8
+     - clean make signoff of all three layouts at the release bars: SIGNOFF PASS for tcm_chip (30 passed), tcm_chip_eco1 (31) and tcm_chip_acs8 (30), every project check passed; release 1.1's and ECO 1's final DEFs byte for byte as in r5, the derivative's as in d2
+     - +0.043 (sign-off, derivative)
+     - 0.0
+     - +0.076 (sign-off, derivative)
+     - 0 edges (derivative)
+     - 0 (DRC and LVS pass on all three)
+     - 50,378 placed / 814,911 um2 (derivative)
+     - 2026-12-25_release_2.0.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 
@@ -255,3 +275,8 @@ Runs on the RTL alone have none of the table's figures and are listed here:
   reverse order stops the virus run on read_before_write_early, and the run
   passes without the fault (``make acs8-faults``,
   2026-12-25_acs8_read_before_write.rst)
+* 2026-12-25 15:39, the derivative's RTL with both patches (d1c4fa6): the
+  reversed B step stops the virus run on read_before_write_early, a copy of
+  first_step loaded from second_step's next value stops it on
+  select_copy_equal, and the run passes without a fault (``make
+  acs8-faults``, 2026-12-25_release_2.0.rst)
