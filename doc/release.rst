@@ -55,7 +55,7 @@ throughput                   7.191 core cycles per 4D symbol (goal 7.5)
 setup slack                  +0.043 ns (slow, func and bist), +3.04 ns (slow, shift)
 hold slack                   +0.076 ns (fast, every mode)
 core clock                   insertion 2.47 ns, skew 0.457 ns (slow, func and bist), 0.504 ns (shift)
-cells                        40,339 at synthesis (6,123 registers), 50,378 placed
+cells                        40,300 at synthesis by sign-off's size check (6,123 registers), 50,378 placed
 power at the virus workload  51.24 mW (typical corner)
 IR drop                      5.63 mV VDD, 4.40 mV VSS at 1.25 times; 3.74 mV at virus power
 scan chains                  2,041, 2,041 and 2,041 flip-flops

@@ -234,7 +234,7 @@ item                             run d1 (estimated outline)  run d2 (52% outline
 core, die                        1,667 um, 2,387 um          1,671.0 um, 2,391.0 um
 die area                         5,697,769 um2 (no goal)     5,716,881 um2 (goal 5,717,000)
 RTL patches after width          none                        traceback_read, select_copies
-cells at synthesis               38,552 (6,095 registers)    40,339 (6,123 registers)
+cells at synthesis (size check)  38,513 (6,095 registers)    40,300 (6,123 registers)
 band densities at placement      60.0%, 68.6%                63.7%, 69.7%
 routed cells (sign-off)          806,474 um2, 49,598 placed  814,911 um2, 50,378 placed
 utilization (make check-         52.7% of 1,530,491 um2,     52.8% of 1,543,992 um2,
