@@ -16,6 +16,12 @@ layout = $(LAYPNR) -exit $(1) > $(2) 2>&1
 SYNTH_SCRIPT := tools/synth.tcl
 CONE_SYNTH_SCRIPT := tools/cone_synth.tcl
 
+# an ECO patch mapped onto the spare cell kinds: $(call spare_map,PATCH,NETLIST,LOG)
+SPARE_MAP_SCRIPT := tools/spare_map.tcl
+spare_map = $(GATESYN) $(SPARE_MAP_SCRIPT) $(1) $(2) > $(3) 2>&1
+# the map command that the fit search steers, given PATCH OUT KINDS LIBERTY
+SPARE_MAP_COMMAND := $(GATESYN) $(SPARE_MAP_SCRIPT)
+
 # resynthesis of one ECO cone against its timing budget:
 # $(call synthesize_cone,CONE,SDC,NETLIST,LOG)
 synthesize_cone = $(GATESYN) $(CONE_SYNTH_SCRIPT) $(1) $(2) $(3) > $(4) 2>&1
@@ -26,11 +32,16 @@ POPPY ?= poppy
 # one bench run from the project's root: $(call bench_sim,FILELIST,TOP,PLUSARGS,LOG)
 # The kit's cell models run without their specify blocks. The simulator exits
 # with 1 on $error or a failed assertion.
-bench_sim = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
+# The kit's pad models end on `timescale 1ns/10ps, which would carry into the
+# RTL and bench after them and round the core clock's half period to 3.64 ns
+# (7.280 ns, throughput read 0.1% high), so every file runs at 1ns/1ps, as in
+# sign-off's simulator.
+POPPY_TIME := --timescale-override 1ns/1ps
+bench_sim = $(POPPY) sim -f $(1) --top $(2) -nospecify $(POPPY_TIME) --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
 
 # the same run ended by its first error, such as a failed assertion, as
 # sign-off's simulator ends on one: $(call bench_sim_first_error,FILELIST,TOP,PLUSARGS,LOG)
-bench_sim_first_error = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+bench_sim_first_error = $(POPPY) sim -f $(1) --top $(2) -nospecify $(POPPY_TIME) --threads $(THREADS) --build-threads $(THREADS) \
     --stop-after-errors 1 $(3) > $(4) 2>&1
 
 # equivalence of a layout stage with the RTL
