@@ -43,7 +43,10 @@ export NETLIST := $(BUILD)/synth/tcm_chip.v
 # layout settings: release 1.1's unless a layout of its own names another file
 FLOW_SETTINGS ?= flow/settings.tcl
 export FLOW_SETTINGS
-FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl flow/procs.tcl
+# constraints that a layout of its own reads after the shared ones
+SDC_EXTRA ?=
+export SDC_EXTRA
+FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl flow/procs.tcl $(SDC_EXTRA)
 
 .PHONY: all ci unit function model-check synth floorplan pdn scan place reports image check-floorplan check-floorplan-test model early equiv equiv-test clean FORCE
 

@@ -23,7 +23,7 @@ acs8-src: $(ACS8_SRC)/patched
 # The top Makefile's flow on the derivative: its RTL copy, settings and
 # build folder, and sign-off's configuration of the derivative
 ACS8_SIGNOFF := build/signoff/tcm_chip_acs8
-ACS8_MAKE = $(MAKE) --no-print-directory BUILD=$(ACS8) RTL_LIST=$(ACS8_SRC)/files.f FLOW_SETTINGS=acs8/settings.tcl \
+ACS8_MAKE = $(MAKE) --no-print-directory BUILD=$(ACS8) RTL_LIST=$(ACS8_SRC)/files.f FLOW_SETTINGS=acs8/settings.tcl SDC_EXTRA=constraints/tcm_chip_acs8.sdc \
     SIGNOFF_CONFIG=signoff/tcm_chip_acs8.toml SIGNOFF_OUT=$(ACS8_SIGNOFF)
 
 acs8-synth: $(ACS8_SRC)/patched

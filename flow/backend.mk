@@ -8,7 +8,7 @@ export FAST_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export FAST_IO_LIB := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 export FAST_MACRO_LIBS := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-BACKEND_COMMON := $(FLOW_SETTINGS) flow/backend.tcl flow/procs.tcl flow/scan_enable.tcl $(FAST_CELL_LIB) $(FAST_IO_LIB) $(FAST_MACRO_LIBS)
+BACKEND_COMMON := $(FLOW_SETTINGS) $(SDC_EXTRA) flow/backend.tcl flow/procs.tcl flow/scan_enable.tcl $(FAST_CELL_LIB) $(FAST_IO_LIB) $(FAST_MACRO_LIBS)
 
 backend: eco backend-reports route-image
 

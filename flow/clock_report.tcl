@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(SDC)
+if {[info exists ::env(SDC_EXTRA)] && $::env(SDC_EXTRA) ne ""} { read_sdc $::env(SDC_EXTRA) }
 
 # Registers on the link ports: the first behind each input and the last
 # ahead of each output.

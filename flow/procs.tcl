@@ -6,10 +6,17 @@
 proc read_mode {sdc mode {timer_mode ""}} {
     set ::env(SIGNOFF_MODE) $mode
     set ::SIGNOFF_MODE $mode
-    if {$timer_mode ne ""} {
-        tee -variable said [list read_sdc -mode $timer_mode $sdc]
-    } else {
-        tee -variable said [list read_sdc $sdc]
+    # A layout's own constraints, where it has any, follow the shared ones.
+    set files [list $sdc]
+    if {[info exists ::env(SDC_EXTRA)] && $::env(SDC_EXTRA) ne ""} { lappend files $::env(SDC_EXTRA) }
+    set said ""
+    foreach file $files {
+        if {$timer_mode ne ""} {
+            tee -variable text [list read_sdc -mode $timer_mode $file]
+        } else {
+            tee -variable text [list read_sdc $file]
+        }
+        append said $text
     }
     puts $said
     set misses [regexp -all -line -inline {^.*(not found|matches nothing|no .* match|does nothing).*$} $said]

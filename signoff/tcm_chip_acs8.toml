@@ -16,18 +16,19 @@ synth = "$build/synth/tcm_chip.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# one constraints file for every mode; SIGNOFF_MODE selects the mode
+# release 1.1's constraints file for every mode and the derivative's own
+# after it; SIGNOFF_MODE selects the mode
 [[mode]]
 name = "func"
-sdc = ["constraints/tcm_chip.sdc"]
+sdc = ["constraints/tcm_chip.sdc", "constraints/tcm_chip_acs8.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/tcm_chip.sdc"]
+sdc = ["constraints/tcm_chip.sdc", "constraints/tcm_chip_acs8.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tcm_chip.sdc"]
+sdc = ["constraints/tcm_chip.sdc", "constraints/tcm_chip_acs8.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -99,13 +100,6 @@ built = "$build/handoff/tcm_chip.lef"
 committed = "handoff/acs8/tcm_chip_*.lib"
 built = "$build/handoff/tcm_chip_*.lib"
 
-# port B's term of the BIST fail flag in func
-# In the derivative's layout placement's repair put a buffer between
-# b_macro_bist_en and the macro's B_BIST_EN pin, so func's constant on that
-# pin no longer reaches the compare, as it does in release 1.1's layout.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_core.u_reorder.u_ram.b_dout"]
-to = ["u_core.u_reorder.u_ram.bist_fail"]
-reason = "Port B's compare term is b_macro_bist_en AND b_compare_strobe AND the mismatch of b_dout. b_macro_bist_en is a core-clock register that loads the BIST controller's port B enable, which is 0 in func, where no BIST runs, and from reset. So in func b_dout, on link_clk, never reaches bist_fail. In a BIST run port B is on core_clk, which the bist mode times."
+[[rebuilt]]
+committed = "handoff/acs8/spares.rst"
+built = "$build/spares.rst"
