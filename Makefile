@@ -118,7 +118,7 @@ scan: $(BUILD)/3_scan.odb
 
 # global placement
 $(STAMPS)/place.sum: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(BUILD)/3_scan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl)
+	$(call stamp,$(BUILD)/3_scan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sum
 	$(call layout,flow/place.tcl,$(LOGS)/4_place.log)
@@ -141,7 +141,7 @@ reports: $(BUILD)/4_place.timing.summary
 
 # pictures of the placed chip and of its grid
 $(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/4_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(BUILD)/4_place.def IMAGE_FILE=$@ IMAGE_MARK='spare_*' QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(LOGS)/4_place.image.log 2>&1
 
 $(BUILD)/2_pdn.png: $(BUILD)/2_pdn.odb flow/image.tcl

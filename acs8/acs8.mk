@@ -3,6 +3,7 @@
 # folder, included by the top Makefile
 
 .PHONY: acs8-src acs8-synth acs8-place acs8-equiv acs8-backend acs8-gds acs8-handoff acs8-handoff-copy acs8-checks acs8-tests acs8-record \
+    acs8-spares acs8-spares-test \
     acs8-signoff acs8-function acs8-ci acs8-image
 
 ACS8 := build/acs8
@@ -48,10 +49,26 @@ acs8-handoff: acs8-gds
 
 # LEF and Liberty views of release 2.0, held to the built ones by sign-off,
 # and the derivative's pinout table with the pads' coordinates on its die
-acs8-handoff-copy: acs8-handoff
+acs8-handoff-copy: acs8-handoff acs8-spares
 	mkdir -p handoff/acs8
 	cp $(ACS8)/handoff/tcm_chip.lef $(foreach corner,$(VIEW_CORNERS),$(ACS8)/handoff/tcm_chip_$(corner).lib) \
-	    $(ACS8)/handoff/pinout.rst handoff/acs8/
+	    $(ACS8)/handoff/pinout.rst $(ACS8)/spares.rst handoff/acs8/
+
+# Spare cells of the final layout by region, with the check that every spare
+# input is on a tie cell of its group and every spare output is open
+SPARES_ARGS = --placed $(ACS8)/4_place.def --lef $(CELL_LEF) --settings acs8/settings.tcl
+
+acs8-spares: acs8-backend
+	python3 scripts/spares_table.py --def $(ACS8)/final.def $(SPARES_ARGS) --out $(ACS8)/spares.rst
+
+# the check must fail on a layout where a spare's output drives a net
+acs8-spares-test: acs8-backend
+	rm -rf $(ACS8)/bad/spares && mkdir -p $(ACS8)/bad/spares
+	sed -e '0,/^    - spare_00_low0 /s//    - spare_00_low0 ( spare_00_nand2_1 Y ) /' $(ACS8)/final.def > $(ACS8)/bad/spares/final.def
+	! python3 scripts/spares_table.py --def $(ACS8)/bad/spares/final.def $(SPARES_ARGS) --out $(ACS8)/bad/spares/spares.rst \
+	    > $(ACS8)/bad/spares/run.log 2>&1
+	grep -q '^FAIL spares: spare_00_nand2_1/Y' $(ACS8)/bad/spares/run.log
+	@echo "acs8-spares-test: the check fails on a spare output that drives a net"
 
 acs8-checks: acs8-handoff
 	$(ACS8_MAKE) -k finish-checks
@@ -63,10 +80,11 @@ acs8-image: acs8-backend
 	$(ACS8_MAKE) $(ACS8)/final.png $(ACS8)/4_place.png
 
 # Sign-off of the derivative and the project's checks on its layout
-acs8-signoff: acs8-handoff
+acs8-signoff: acs8-handoff acs8-spares
 	status=0; \
 	signoff run signoff/tcm_chip_acs8.toml -D build=$(ACS8) $(SIGNOFF_ARGS) --out $(ACS8_SIGNOFF) || status=1; \
 	$(ACS8_MAKE) -k finish-checks finish-tests || status=1; \
+	$(MAKE) --no-print-directory acs8-spares-test || status=1; \
 	exit $$status
 
 # The derivative's RTL against release 1.2.1's bench, in CI: lock, design
@@ -89,3 +107,4 @@ acs8-record:
 	    $(ACS8)/ir_maps/ir_maps.rst > runs/acs8_ir_maps.rst
 	cp $(ACS8)/4_place.png runs/acs8_placed.png
 	cp $(ACS8)/final.png runs/acs8_routed.png
+include acs8/spare_map.mk

@@ -57,6 +57,29 @@ set metal5_pitch 12.0
 set place_density 0.55
 # 1: the placement is routability-driven as well as timing-driven
 set place_routability 1
+# Spare cell groups for metal-only changes: each unit of spare_changes gets
+# the groups of that many changes within spare_reach (um) of its cells. A
+# change of ECO 1's size takes spare_groups_per_change groups, and the input
+# path and the registers take two.
+set spare_groups_per_change 5
+set spare_reach 200.0
+set spare_anchor_radius 150.0
+set spare_changes {
+    u_core.u_link_rx 2
+    u_core.u_in_fifo 2
+    u_core.u_splitter 2
+    u_core.u_regs 2
+    u_core.u_spi 1
+    u_core.u_reorder 1
+    u_core.u_link_tx 1
+    u_core.u_mbist 1
+    u_core.u_tile0.u_ctrl 1
+    u_core.u_tile0.u_traceback 1
+    u_core.u_tile0.u_reslice 1
+    u_core.u_tile1.u_ctrl 1
+    u_core.u_tile1.u_traceback 1
+    u_core.u_tile1.u_reslice 1
+}
 
 # clock trees
 # Buffers and inverters below this size behind a clock gate are made this

@@ -14,6 +14,11 @@ if {$place_routability} {
     global_placement -timing_driven -density $place_density
 }
 
+# spare cell groups, where the settings ask for them
+if {$spare_groups_per_change > 0} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Buffers that timing repair adds during placement can land on the keep-out,
 # whose blockage only the spreading sees, so they are moved out to its
 # nearer edge.

@@ -32,6 +32,14 @@ proc check_constrained {report} {
     set handle [open $report w]
     puts $handle $said
     close $handle
+    # Spare flip-flops keep their clock pins tied low until a change joins
+    # one to a tree, so those pins alone may stand unclocked.
+    set spares [regexp -all -line {^\s*spare_\d+_flop_\d+/CLK$} $said]
+    if {$spares && [regexp {There are (\d+) unclocked register/latch pins} $said -> unclocked] && $unclocked == $spares} {
+        regsub -all -line {^\s*spare_\d+_flop_\d+/CLK\n?} $said "" said
+        regsub {[^\n]*There are \d+ unclocked register/latch pins\.[^\n]*\n?} $said "" said
+        puts "check_setup: $spares clock pins of spare flip-flops unclocked"
+    }
     if {[regexp -nocase {unconstrained|unclocked|no clock|not connected|loop} $said]} {
         error "check_setup finds gaps, see $report:\n[string range $said 0 2000]"
     }

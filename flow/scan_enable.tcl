@@ -8,7 +8,8 @@ set scan_en_nets [dict create]
 set scan_en_pins 0
 foreach inst [[ord::get_db_block] getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL"} continue
+    # Spare flip-flops keep their scan enables tied until a change uses one.
+    if {$pin eq "NULL" || [string match spare_* [$inst getName]]} continue
     incr scan_en_pins
     set net [$pin getNet]
     set inversions 0

@@ -53,6 +53,13 @@ set metal5_pitch 12.0
 set place_density 0.55
 # 1: the placement is routability-driven as well as timing-driven
 set place_routability 0
+# Spare cell groups for metal-only changes: each unit of spare_changes gets
+# the groups of that many changes within spare_reach (um) of its cells; 0
+# groups a change places none.
+set spare_groups_per_change 0
+set spare_reach 200.0
+set spare_anchor_radius 300.0
+set spare_changes {}
 
 # clock trees
 # Buffers and inverters below this size behind a clock gate are made this

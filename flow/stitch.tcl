@@ -66,6 +66,8 @@ set falling {}
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # Spare flip-flops join no chain until a change stitches one in.
+    if {[string match spare_* [$inst getName]]} continue
     if {![string match sg13g2_sdf* $master]} {
         if {[string match sg13g2_df* $master]} { lappend unscanned [$inst getName] }
         continue
@@ -311,6 +313,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set left {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $seen $inst]} { lappend left [$inst getName] }
 }
 if {[llength $left]} { error "[llength $left] flip-flops in no chain, such as [lrange $left 0 4]" }
@@ -356,7 +359,7 @@ while {[llength $pending]} {
 set enables 0
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL"} continue
+    if {$pin eq "NULL" || [string match spare_* [$inst getName]]} continue
     incr enables
     set net [$pin getNet]
     set inversions 0

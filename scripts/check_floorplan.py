@@ -16,6 +16,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SINGLE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 DUAL = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SPARE_PREFIX = "spare_"
 NOT_COUNTED = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_|sg13g2_fill_|sg13g2_decap_)")
 
 
@@ -194,17 +195,26 @@ def main():
     halo = number(settings, "macro_halo")
     blocked = area_inside(keepout, core)
     cell_area = 0.0
+    spare_area = 0.0
+    spare_cells = 0
     for name, (master, x, y, orient) in components.items():
         width, height = sizes[master]
         if master in (SINGLE, DUAL):
             blocked += area_inside((x - halo, y - halo, x + width + halo, y + height + halo), core)
         elif not NOT_COUNTED.match(master):
             cell_area += width * height
+            if name.startswith(SPARE_PREFIX):
+                spare_area += width * height
+                spare_cells += 1
     free = core_width * core_height - blocked
     utilization = 100.0 * cell_area / free
     limit = UTILIZATION_LIMIT + UTILIZATION_ALLOWANCE
     detail = (f"{utilization:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2), "
               f"limit {UTILIZATION_LIMIT:.0f}% and {UTILIZATION_ALLOWANCE} points for repair and hold cells")
+    # Spare cells count, and the figure without them is given beside.
+    if spare_cells:
+        detail += (f", spare cells counted ({spare_cells} cells, {spare_area:.0f} um2), "
+                   f"{100.0 * (cell_area - spare_area) / free:.1f}% without them")
     if settings.get("outline_final", "0") == "1":
         result.check("utilization", utilization <= limit, detail)
     elif utilization > UTILIZATION_LIMIT:

@@ -120,6 +120,10 @@ def main():
             fail(f"{tool} is not on PATH")
 
     lengths = read_chains(options.chains)
+    # Spare scan flip-flops join no chain until a metal change stitches one in.
+    spares = sorted(set(re.findall(r"^\s*sg13g2_sdf\w+\s+(spare_\w+)\s*\(", Path(options.netlist).read_text(), re.M)))
+    if spares:
+        print(f"scan shift: {len(spares)} spare scan flip-flops in no chain ({spares[0]} to {spares[-1]})")
     build = Path(options.build).resolve()
     if build.exists():
         shutil.rmtree(build)
