@@ -44,17 +44,11 @@ read_modes {func bist shift}
 estimate_parasitics -placement
 
 # gated branches
-# Behind each clock gate the builder makes a tree of its own, sized for the
-# placement's wire estimate: an ACS metric cell's ten registers, spread over
-# up to 300 um of the ACS band, got four levels of inverters of size 1 and 2.
-# On the routed wires those branches come out late. In the derivative's
-# first pass (run d1) the core registers' skew was 0.312 ns at the slow
-# corner after the tree and 0.622 ns after detailed routing: the latest
-# registers were all behind ACS cell gates, whose branches from gate to
-# register took 0.60 ns routed against 0.43 ns estimated, while the
-# earliest, ungated, moved by 0.02 ns on average. Where the settings ask
-# for it, every buffer and inverter below gated_branch_size behind a clock
-# gate, and the one that drives the gate's clock pin, takes that size.
+# Behind each clock gate the builder sizes a tree of its own for the
+# placement's wire estimate, and on the routed wires those branches of small
+# inverters come out later than the ungated ones. Where the settings ask for
+# it, every buffer and inverter below gated_branch_size behind a clock gate,
+# and the one that drives the gate's clock pin, takes that size.
 proc size_gated_branches {size} {
     set sized 0
     set block [ord::get_db_block]
@@ -96,21 +90,16 @@ if {$gated_branch_size > 0} {
     estimate_parasitics -placement
 }
 
+
 # registers behind the clock gates
-# The builder balances a clock gate's pin as one sink and not the registers
-# behind it, whose branches take 0.25 to 0.45 ns, so whole gated groups stand
-# at either end of the core registers' spread. In the derivative on its 52%
-# outline (run d2, before this step) the spread after the tree was 2.078 to
-# 2.487 ns at the slow corner: the latest registers were behind tile 1's ACS
-# cell and stage gates, the earliest behind tile 0's subset-metric gates.
-# After detailed routing it was 0.615 ns, against 0.6, with the gated ACS
-# branches 0.08 ns later on average and up to 0.2 ns later than estimated.
-# Where the settings give a window, each gate of the core clock whose
-# registers end later than the median of all core registers plus the window
-# moves up its branch a level at a time, and each whose registers start
-# earlier than the median less the window takes a buffer ahead of its clock
-# pin, as long as its latest register stays inside the window. The SRAM
-# clock gates lead on purpose and are left to the next step.
+# The builder balances a clock gate's pin as one sink, not the registers
+# behind it, so whole gated groups can stand at either end of the core
+# registers' spread. Where the settings give a window, a gate whose
+# registers end later than the median plus the window moves up its branch a
+# level at a time, and one whose registers start earlier than the median less
+# the window takes a buffer ahead of its clock pin, while its latest register
+# stays inside the window. The SRAM clock gates lead on purpose and are left
+# to the next step.
 proc register_arrival {iterm} {
     set edges [lsearch -all -inline -regexp [lmap edge {rise fall} { get_property [get_pins [pin_name $iterm]] arrival_max_$edge }] {^[0-9.eE+-]+$}]
     if {![llength $edges]} { return "" }
@@ -137,7 +126,7 @@ proc gate_registers {gate} {
 proc core_clock_registers {} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set clock [$inst findITerm CLK]
         if {"core_clk" ni [get_full_name [get_property [get_pins [pin_name $clock]] clocks]]} continue
         lappend registers $clock
@@ -148,7 +137,7 @@ proc group_span {registers} {
     set values [lsearch -all -inline -not [lmap iterm $registers { register_arrival $iterm }] ""]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-proc balance_gated_groups {window} {
+proc balance_gated_groups {window {reach 100.0}} {
     set values [lsort -real [lsearch -all -inline -not [lmap iterm [core_clock_registers] { register_arrival $iterm }] ""]]
     set median [lindex $values [expr {[llength $values] / 2}]]
     set low [expr {$median - $window}]
@@ -170,9 +159,17 @@ proc balance_gated_groups {window} {
         set clock_pin [$gate findITerm CLK]
         lassign [group_span $registers] first last
         if {$last > $high} {
-            foreach net [lrange [tree_path $clock_pin] 1 end] {
+            # A gate moves only onto the next two nets up, and only where
+            # their driver is near it: on a trunk net further off, its wire
+            # delays every branch below that net, and the next gates follow.
+            foreach net [lrange [tree_path $clock_pin] 1 2] {
                 if {$last <= $high} break
                 if {[llength [loads_of $net]] >= $::fanout_limit} continue
+                set source [driver_of $net]
+                if {$source eq "NULL"} continue
+                lassign [[$source getInst] getLocation] sx sy
+                lassign [$gate getLocation] gx gy
+                if {abs($sx - $gx) + abs($sy - $gy) > $reach * [[ord::get_db_block] getDbUnitsPerMicron]} continue
                 move_load $clock_pin $net
                 estimate_parasitics -placement
                 lassign [group_span $registers] first last
@@ -273,6 +270,57 @@ estimate_parasitics -placement
 
 # SRAM clocks ahead of their registers
 source [file join [file dirname [info script]] sram_clock.tcl]
+
+# trunk buffers of late registers
+# The builder can leave a weak buffer high in a tree, where it drives other
+# clock buffers or gates over long wires, and every register below it then
+# comes out late. Where the settings give a size, the buffers and inverters
+# above the clock gates on the clock paths of the registers that end later
+# than the median of the core registers plus the balance window take at
+# least that size.
+proc size_late_trunks {size window} {
+    set registers [core_clock_registers]
+    set values [lsort -real [lsearch -all -inline -not [lmap iterm $registers { register_arrival $iterm }] ""]]
+    set bound [expr {[lindex $values [expr {[llength $values] / 2}]] + $window}]
+    set cells [dict create]
+    foreach iterm $registers {
+        set arrival [register_arrival $iterm]
+        if {$arrival eq "" || $arrival <= $bound} continue
+        # the path's cells, and whether each stands behind a clock gate
+        set path {}
+        set behind 1
+        set gated 0
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set source [driver_of $net]
+            if {$source eq "NULL"} break
+            set inst [$source getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_slgcp_* $master]} {
+                set behind 0
+                set gated 1
+                set net [[$inst findITerm CLK] getNet]
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind strength]} break
+            lappend path [list $inst $kind $strength $behind]
+            set net [[$inst findITerm A] getNet]
+        }
+        foreach cell $path {
+            lassign $cell inst kind strength behind
+            if {($gated && $behind) || $strength >= $size} continue
+            dict set cells $inst sg13g2_${kind}_$size
+        }
+    }
+    dict for {inst master} $cells { $inst swapMaster [[ord::get_db] findMaster $master] }
+    return [dict size $cells]
+}
+if {$trunk_buffer_size > 0} {
+    set sized [size_late_trunks $trunk_buffer_size $gate_balance_window]
+    puts "late trunks: $sized buffers and inverters made size $trunk_buffer_size"
+    figure trunk_cells_sized $sized
+    estimate_parasitics -placement
+}
 
 # gated groups balanced on the finished tree, ahead of repair
 if {$gate_balance_window > 0} {

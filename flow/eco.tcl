@@ -47,7 +47,7 @@ proc register_skew {} {
     return [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
 }
 
-# Buffers and inverters below size 4 on the clock paths of the registers
+# Buffers and inverters below late_clock_size on the clock paths of the registers
 # that arrive more than the aim after the earliest one, from the register up
 # to the first cell that is neither.
 proc late_clock_cells {aim} {
@@ -65,7 +65,7 @@ proc late_clock_cells {aim} {
             if {$source eq "NULL"} break
             set inst [$source getInst]
             if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} break
-            if {$size < 4} { dict set cells $inst sg13g2_${kind}_4 }
+            if {$size < $::late_clock_size} { dict set cells $inst sg13g2_${kind}_$::late_clock_size }
             set net [[$inst findITerm A] getNet]
         }
     }
@@ -93,8 +93,9 @@ figure register_skew_before [format %.3f $skew]
 # run r1 the skew was 0.629 ns at sign-off's slow corner, against the 0.6 ns
 # target of make check-clocks, and the 25 latest cells' gates reached their
 # registers in 0.66 to 0.91 ns, against 0.56 to 0.69 ns estimated at the
-# tree. A round makes the weak cells on the late registers' clock paths size
-# 4, while the skew is over the aim and such cells are left. The aim keeps
+# tree. A round gives the weak cells on the late registers' clock paths the
+# settings' late_clock_size, while the skew is over the aim and such cells
+# are left. The aim keeps
 # 0.1 ns for the other modes and corners, and for the difference between
 # this reading and the check's.
 set skew_aim 0.50
@@ -133,7 +134,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict for {inst master} $late_cells {
             $inst swapMaster [[ord::get_db] findMaster $master]
         }
-        puts "eco round $round: [dict size $late_cells] clock cells of the late registers made size 4"
+        puts "eco round $round: [dict size $late_cells] clock cells of the late registers made size $late_clock_size"
         incr clock_cells_sized [dict size $late_cells]
         estimate_parasitics -global_routing
     }

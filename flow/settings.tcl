@@ -69,3 +69,13 @@ set gated_branch_size 0
 # than the median of the core registers by more than this window (ns) are
 # moved up their branch or delayed; 0 leaves them where the builder put them.
 set gate_balance_window 0
+# Buffers and inverters of the ungated trees that drive other clock cells
+# and are below this size take it once the tree is built; 0 keeps the tree
+# builder's sizes.
+set trunk_buffer_size 0
+
+# eco round
+# While the core registers' skew on the routed wires is over the round's
+# aim, buffers and inverters below this size on the late registers' clock
+# paths take it.
+set late_clock_size 4
