@@ -94,6 +94,11 @@ set gate_balance_window 0.12
 # builder's sizes.
 set trunk_buffer_size 8
 
+# global route
+# 1: setup repair on the global routes changes the cells of failing paths
+# alone
+set repair_few_cells 1
+
 # eco round
 # While the core registers' skew on the routed wires is over the round's
 # aim, buffers and inverters below this size on the late registers' clock

@@ -33,6 +33,7 @@ if {$mode ne "shift"} {
     set bist [expr {$mode eq "bist"}]
     foreach pin [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}] {
         lassign [bist_enable_source $pin] source inverted
+        # the mode's BIST enable value at the net's source, through its inversions
         set_case_analysis [expr {$bist ^ $inverted}] $source
     }
 }

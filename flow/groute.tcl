@@ -66,7 +66,10 @@ proc repair_round {label} {
     if {$setup >= 0 && $hold >= 0} { return 1 }
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    # Where the settings ask for it, setup repair changes the cells of the
+    # failing paths alone: sizing every cell together for a miss of a few
+    # picoseconds can cost a point of utilization.
+    repair_timing -setup -setup_margin 0.0 {*}[expr {$::repair_few_cells ? "-few_cells" : ""}]
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     tee -variable ::route_said {global_route -end_incremental -verbose}
