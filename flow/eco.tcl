@@ -105,10 +105,11 @@ set clock_cells_sized 0
 # that repair leaves (RSZ-0064). Each entry is a pin path.
 set hold_pins {}
 
-# Up to four rounds, each from the wires that the last one left. A round
-# costs about a minute, most of it in the router's first passes, and on the
-# first routed run two rounds took setup from -0.511 to -0.030 ns.
-set rounds 4
+# Up to six rounds, each from the wires that the last one left. A round
+# costs about a minute, most of it in the router's first passes. A round
+# whose setup repair ends worse than it began is taken back, and the next
+# one starts again from its routes.
+set rounds 6
 # A round starts while either slack is below the margin that its repairs
 # keep, because the flow's extraction reads a few picoseconds apart from
 # sign-off's.
@@ -139,7 +140,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -global_routing
     }
     if {$electrical > 0} { repair_design }
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_cell_moves }
+    # Where the settings ask for it, setup repair changes the cells of the
+    # failing paths alone, as on the global routes.
+    if {$setup < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves {*}[expr {$::repair_few_cells ? "-few_cells" : ""}]
+    }
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
     if {$round == 1} {
         foreach pin $hold_pins {
