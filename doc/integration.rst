@@ -461,3 +461,40 @@ and its views are built again by the release run from a clean checkout.
   build/acs8/scan_chains.txt.
 * Memory BIST: the same March C- over all 13 SRAMs, with the same
   registers; it passes on the final netlist in sign-off's gate-level runs.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells (sign-off level
+tcm_chip_acs8). For the chip team nothing changes at the ports: the die, the
+pad ring, the pad order and pitch, the registers, the constraints of each
+mode and the throughput are release 2.0's, and a package, board or test
+program made for release 2.0 serves release 2.1 as it is. The hand-off views
+in handoff/acs8 are rebuilt from release 2.1's layout.
+
+The layout holds 40 groups of spare cells for a later change to the
+function that is made in the metal and via layers alone, without new base
+layers. handoff/acs8/spares.rst lists every spare by instance, cell and die
+coordinates, by region, with the units within 200 um of each group, and the
+specification's section Release 2.1 gives the derivation. A group holds two
+NAND2, two NOR2, two inverters, two MUX2, an AOI21, an OAI21, an XOR2, a
+buffer of size 4 and a scan flip-flop with asynchronous reset, with four
+tie-low cells and a tie-high cell that hold every input. All outputs are
+open, and the flip-flop is on no clock tree and in no scan chain.
+
+A metal-only change uses them as ECO 1 used new cells:
+
+* The changed logic is synthesised onto the nine spare kinds (make
+  acs8-spare-map shows how for ECO 1) and proved equal to the new RTL.
+* Each new cell takes a spare of its kind in a group near the logic it
+  joins. Its inputs are lifted off the group's tie nets and joined to the
+  nets the change needs, and its output is taken where it is read. A
+  spare cell that is not used keeps its ties.
+* A spare flip-flop's clock pin joins the nearest leaf net of its tree, and
+  its scan input and enable join the nearest chain, next to the register
+  whose chain it follows, so the chain list grows by one flip-flop.
+* The change is routed on the routed database with the wiring of every
+  other net kept, and the GDS, netlists, SPEF and views are made again.
+
+Nothing else differs for integration. The scan chains keep their 2,041
+flip-flops each, since the spare flip-flops are in none of them.

@@ -1300,3 +1300,97 @@ from run d1's routed timing) and acs8/select_copies.patch (design review
 D2, from the placed timing on this outline). Neither changes the function at
 the ports or the throughput (7.191 cycles per 4D symbol in sign-off's bench
 with both).
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is release 2.0 laid out again with groups of spare cells, so
+that a later change to the derivative's function can be made in the metal
+and via layers alone. The RTL, bench, outline, bands and targets are release
+2.0's, and nothing at the ports, registers or throughput changes. The flow
+places the groups (flow/spares.tcl) after global placement and before
+detailed placement, under settings that release 1.1's flow/settings.tcl
+leaves off, so release 1.1's and ECO 1's layouts stay byte for byte.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that a small change is made of:
+
+========================  =====  ==========
+cell                      count  area (um2)
+========================  =====  ==========
+sg13g2_nand2_1            2      14.5
+sg13g2_nor2_1             2      14.5
+sg13g2_inv_1              2      10.9
+sg13g2_mux2_1             2      36.3
+sg13g2_a21oi_1            1      9.1
+sg13g2_o21ai_1            1      9.1
+sg13g2_xor2_1             1      14.5
+sg13g2_buf_4              1      14.5
+sg13g2_sdfrbpq_1          1      63.5
+sg13g2_tielo              4      29.0
+sg13g2_tiehi              1      7.3
+group                     18     223.2
+========================  =====  ==========
+
+Every input is on a tie cell of its group and every output is open, so a
+metal change can lift an input off its tie and take an output where it is
+needed. A tie cell drives whole cells and at most eight inputs (the
+library's fanout limit). The flip-flop's reset is tied high, its data, scan
+input, scan enable and clock low. It is a scan flip-flop, so that a change
+that uses it can stitch it into the nearest chain as ECO 1's registers were.
+Until then it is in no chain and on no clock tree, and make check-scan lists
+the spare flip-flops beside the chains. The logic spares and ties are
+dont_touch. The flip-flops are not, since the clock tree builder stops on a
+dont_touch register, and their tie nets are dont_touch instead, which keeps
+repair off them. The flow finds the spares by name (spare_NN_KIND_N).
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+The mix and the count come from ECO 1, the one functional change made so
+far. Its patch adds 50 cells (two scan flip-flops and 48 gates, two of them
+buffers), and repair added three buffers more, at two places. The input map sits in
+u_splitter with u_spi's read path, the register and its decode by u_regs.
+We map the patch's cells onto the nine spare kinds alone by synthesis, each
+place on its own and the whole at once, and prove each map equal to the
+patch (make acs8-spare-map). Mapped by area, the selects come out as MUX2,
+AOI21 and OAI21 beyond what groups hold, so the map is then steered by
+weighting the kinds by what a group holds:
+
+=====================================  ====  ====  ===  ====  =====  =====  ====  ===  =====  ======
+part of ECO 1                          NAND  NOR   INV  MUX2  AOI21  OAI21  XOR2  BUF  flop   groups
+=====================================  ====  ====  ===  ====  =====  =====  ====  ===  =====  ======
+input map, mapped by area              5     6     8    10    6      1      3     0    0      6
+input map, steered                     8     8     7    8     4      4      3     0    0      4
+u_regs, mapped by area                 2     2     3    1     1      0      0     0    2      2
+whole patch in one piece, steered      13    12    10   11    7      4      6     0    2      7
+both places joined, steered                                                                   5
+=====================================  ====  ====  ===  ====  =====  =====  ====  ===  =====  ======
+
+So a change of ECO 1's size takes five groups. With the usual gate
+substitutions (a MUX2 from three NAND2 and an inverter, an AOI21 from a
+NAND2, an inverter and a NOR2, and so on) the maps by area need no fewer
+groups than the steered ones. Each control unit gets the groups for one such
+change within 200 um (Manhattan) of one of its cells, and the input path
+(u_link_rx, u_in_fifo, u_splitter) and u_regs get two: u_spi, u_reorder,
+u_link_tx, u_mbist and each tile's u_ctrl, u_traceback and u_reslice five
+groups, the others ten. A group within reach of several units counts for
+each.
+
+The flow takes the units with two changes first. A unit still short of
+groups gets them in bins of 25 um of the standard-cell rows, clear of the
+SRAMs, their halos and the keep-out, that lie within 150 um of the median of
+its cells and within reach of one of them, so the groups sit in the unit's
+core. Of those bins it takes the ones that reach the most other units still
+short of groups, the emptiest first, one group to a bin while there are
+enough, so that legalization moves as few placed cells as it can. The rule
+gives 40 groups (8,927 um2, 720 cells) in 38 bins at eight places, where
+the plan's estimate was 40.
+
+The ACS bands take only groups of their tile's control units: tile 1's
+band four of its traceback's five, tile 0's one, with the other four at the
+core's west edge beside the band, outside the fences. Both bands stay under
+their bounds (66% and 70%). The run record of release 2.1 gives the band
+densities and the utilization with and without the spares.
