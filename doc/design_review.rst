@@ -449,3 +449,72 @@ its sign-off configuration tcm_chip_acs8.
      - sign-off's bench of tcm_chip_acs8 on the RTL; make acs8-faults
        (runs/2026-12-25_acs8_read_before_write.rst); sign-off's equiv and
        rtl checks of tcm_chip_acs8
+
+Release 2.1, spare cells in the derivative
+------------------------------------------
+
+The plan of release 2.1 (release 2.0 laid out again with spare cells for
+metal-only changes) was reviewed once, from the requirements and the whole
+plan. The four findings and their fixes follow. The covering runs are run d3
+of the derivative's build folder and the release run r9
+(runs/2026-12-26_release_2.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Four groups with one MUX2 and one XOR2 each cannot rebuild ECO 1's
+       input map: its swap alone needs ten 2:1 selects, and the NAND2 and
+       NOR2 that would build the rest then run short for the negate and
+       saturation.
+     - high
+     - The group takes a second MUX2, and its mix is checked by mapping
+       ECO 1's patch onto the spare kinds alone. Mapped by area the input
+       map needs six groups, steered by what a group holds four, u_regs
+       two and both places joined five, so a change of ECO 1's size takes
+       five groups. Each control unit gets five within 200 um, the input
+       path and u_regs ten: 40 groups in all (specification, section
+       Release 2.1).
+     - make acs8-spare-map (each map proved equal to the patch, the fit
+       check failing with one group fewer); the spare plan in the log of
+       d3's placement; handoff/acs8/spares.rst
+   * - S2
+     - A non-scan spare flip-flop cannot be put into a chain by a metal
+       change, so a later change would leave an untested register.
+     - medium
+     - The spare flip-flop is sg13g2_sdfrbpq_1 with data, scan input, scan
+       enable and clock tied low and its reset tied high, in no chain and
+       on no tree. It is not dont_touch, for the tree builder, and its tie
+       nets are.
+     - make check-scan on d3 (three chains of 2,041 pass, the 40 spare
+       flip-flops listed in none); sign-off's constrained and slack checks
+       of d3 (the flow's own constrained check lets the spare clock pins
+       alone stand unclocked)
+   * - S3
+     - Keeping b_macro_bist_en unbuffered takes away repair that the net
+       needs, and in shift the enable is a scan flip-flop whose loads are
+       timed for hold against port B's clock through the muxes.
+     - medium
+     - The net stays open to repair, and the derivative's constraints set
+       each BIST enable's constant where its macro pin's net starts, found
+       by query through buffers and inverter pairs. The crossing listing
+       is gone.
+     - sign-off's crossings check without the listing (trial t5 and r9);
+       hold at the enable register's loads in shift, +0.178 ns fast and
+       +0.521 ns slow (scripts/bist_enable_hold.tcl on d3)
+   * - S4
+     - Spreading the groups by cell count would put about a third of them
+       in the two ACS bands, the densest and most congested area.
+     - low
+     - The ACS bands take only groups of their tile's control units: tile
+       1's four of its traceback's five, tile 0's one, the other four at
+       the core's west edge outside the fences.
+     - band densities of d3 at placement, 63.0% and 68.5% (bounds 66% and
+       70%); global routes with no overflowing edge and no gcell over
+       capacity within 212 um of a spare
