@@ -373,8 +373,12 @@ def main():
             lengths.append(length)
         total = sum(lengths)
         balanced = total > 0 and max(lengths) - min(lengths) <= 0.1 * total / 3 + 1
-        result.check("chains", total == len(flops) and balanced,
-                     f"lengths {lengths}, {total} of {len(flops)} flip-flops, balanced within 10%")
+        # Spare flip-flops join no chain until a metal change stitches one in.
+        spares = [name for name in flops if name.startswith(SPARE_PREFIX)]
+        chained = len(flops) - len(spares)
+        result.check("chains", total == chained and balanced,
+                     f"lengths {lengths}, {total} of {chained} flip-flops, balanced within 10%"
+                     + (f", {len(spares)} spare flip-flops in no chain" if spares else ""))
 
     # signal layers in the settings
     layers = settings.get("signal_layers", "")
