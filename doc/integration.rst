@@ -497,4 +497,9 @@ A metal-only change uses them as ECO 1 used new cells:
   other net kept, and the GDS, netlists, SPEF and views are made again.
 
 Nothing else differs for integration. The scan chains keep their 2,041
-flip-flops each, since the spare flip-flops are in none of them.
+flip-flops each, since the spare flip-flops are in none of them. Power at
+the virus workload is 52.13 mW at the typical corner (release 2.0: 51.24
+mW), the difference being the clock trunk's larger buffers, and the static
+drop at 1.25 times that power is 5.92 mV on VDD and 4.47 mV on VSS
+(runs/acs8_ir_maps.rst), so the supply figures of release 2.0 still serve.
+The timing views read the same pins and arcs with new values.

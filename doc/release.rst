@@ -1,6 +1,73 @@
 Stratford-TCMD release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with 40 groups of spare cells, so
+that a later change to the derivative's function can be made in the metal
+and via layers alone (sign-off level tcm_chip_acs8, ``make acs8-signoff``).
+Its RTL, bench, outline, bands and shared constraints are release 2.0's, and
+nothing changes at the ports, registers or throughput. A constraints file of
+the derivative's own sets each SRAM BIST enable's constant where its net
+starts, so port B's BIST compare term needs no crossing listing. The
+specification's section Release 2.1 derives the spare groups, and
+runs/2026-12-26_release_2.1.rst records the layout (run d3) and the release
+run (r9). Release 2.0 stays buildable from its release commit df62184
+(``make acs8-signoff``).
+
+Verdict
+~~~~~~~
+
+Run r9 built a clean checkout of commit 5834e67 from an empty folder with
+one ``make signoff SIGNOFF_ARGS=--release`` at 8 threads (137 minutes):
+release 1.1's flow, ECO 1 on its layout and the derivative's flow with the
+spares, each signed off at the release bars with the project's checks on its
+layout. Release 1.1's and ECO 1's final DEFs came out byte for byte (sha256
+578b74bf... and 58e572af...), and the derivative's as in run d3 (sha256
+2082163b59005150c985d52defcbd140e27847547088344bc49f1a0aa93a573e)::
+
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tcm_chip_acs8: 30 passed; not applicable: lock, frozen, levels, faults
+
+Release 2.1 is signed off at the release bars, with its die-area and throughput goals met and its record row (renewed from run d3) within 2% (16 of 16). Every project check passed on release 1.1's and ECO 1's layouts. On release 2.1's layout every project check passed, each with its bad-input test, but the floorplan check: its utilization item misses (53.7% against 52% and 1.5 points, listed in signoff/pending), and its chain item counted the 40 spare flip-flops as missing from the chains, which commit 2eac704 fixed after the release commit (it passes on d3). The make therefore ended with exit 2. Memory BIST passes on the final netlist in sign-off's gate-level runs (gatesim 24 of 24). The lock is not applicable beside a clean checkout; it passes at all three levels in the working checkout.
+
+Main figures
+~~~~~~~~~~~~
+
+===========================  ============================================
+item                         run d3 (the release layout)
+===========================  ============================================
+die, core                    2,391.0 um square (5,716,881 um2, goal 5,717,000), core 1,671.0 um, as release 2.0
+spare cells                  40 groups, 720 cells, 8,927 um2 (handoff/acs8/spares.rst)
+utilization                  53.7% with the spares, 53.1% without (limit 53.5%, missed)
+throughput                   7.191 core cycles per 4D symbol (goal 7.5)
+setup slack                  +0.046 ns (slow, func and bist), +3.17 ns (slow, shift)
+hold slack                   +0.058 ns (fast, every mode)
+core clock                   insertion 2.47 ns, skew 0.563 ns (slow, flow's final stage report)
+cells                        40,300 at synthesis by sign-off's size check (6,123 registers), 51,764 placed
+power at the virus workload  52.13 mW (typical corner)
+IR drop                      5.92 mV VDD, 4.47 mV VSS at 1.25 times; 3.93 mV at virus power
+scan chains                  2,041, 2,041 and 2,041 flip-flops, 40 spare flip-flops in none
+crossings                    20 listed, none for port B's compare term
+===========================  ============================================
+
+Open items
+~~~~~~~~~~
+
+* Utilization misses the project's check by 0.2 points (53.7% against 52%
+  and 1.5 points) after three attempts at the repair that the spares'
+  tighter layout needed; acs8:utilization in signoff/pending gives the
+  figures and cause.
+* The first ACS cycle is still the worst core path: -0.174 ns after
+  detailed routing, mended by the ECO round, +0.046 ns at sign-off.
+* The core skew at the end of the flow is 0.563 ns at the slow corner,
+  against 0.457 ns in release 2.0 and the 0.6 ns target.
+* The clock trunk's size-8 cells cost 0.98 mW against release 2.0.
+* Release 1.1's open items stand (port B clock lag in bist and shift,
+  east-side simultaneous switching, the spi_mosi margin).
+
 Release 2.0
 -----------
 
@@ -61,6 +128,11 @@ IR drop                      5.63 mV VDD, 4.40 mV VSS at 1.25 times; 3.74 mV at 
 scan chains                  2,041, 2,041 and 2,041 flip-flops
 mutants                      28 of 30 (93%), control 18 of 20
 coverage                     99.7% of lines, 99.4% of branches
+link port registers          within 80 ps of their mean (slow), 34 ps (fast)
+core clock (typical, fast)   skew 0.239 ns, 0.129 ns
+DRC, LVS                     0 markers (873 pad-cell markers of a recommended rule not counted), LVS 24 of 24 items
+bench                        17 of 17 runs of release 1.2.1's bench; gate level 24 of 24
+equivalence                  final netlist equal to the synthesised one and to the patched RTL
 ===========================  ============================================
 
 Open items

@@ -1394,3 +1394,20 @@ band four of its traceback's five, tile 0's one, with the other four at the
 core's west edge beside the band, outside the fences. Both bands stay under
 their bounds (66% and 70%). The run record of release 2.1 gives the band
 densities and the utilization with and without the spares.
+
+Constraints of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads release 1.1's constraints and then its own
+(constraints/tcm_chip_acs8.sdc), in the flow and at sign-off. In func and
+bist they hold each SRAM BIST enable constant where its macro pin's net
+starts: the enable register's output, found by query behind any buffers and
+inverter pairs, with the value that the inversions on the way give.
+Release 1.1's constraints set the constant on the macro pins alone, and in
+release 2.0 a repair buffer stood between b_macro_bist_en and B_BIST_EN, so
+port B's compare term, which reads the register's net ahead of the buffer,
+was timed as a path from b_dout on link_clk and had to be listed as a
+crossing. The net stays open to repair. In shift no BIST enable is
+constant, and the enable register's loads are timed for hold against port
+B's clock through the clock and test muxes. B_BIST_EN itself has no timing
+check in the dual-port SRAM's Liberty.

@@ -260,6 +260,26 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass on all three)
      - 50,378 placed / 814,911 um2 (derivative)
      - 2026-12-25_release_2.0.rst
+   * - 2026-12-26 01:22
+     - derivative with spare cells and its own constraints (flow and settings at de813d3), run d3, after trials t1 to t7
+     - routed, GDS, hand-off views; sign-off of tcm_chip_acs8 with bench, size, placement, slack, exceptions, power, routing, constrained, ir and record (9 passed, record row renewed); utilization check misses (53.7%)
+     - -0.174 (detailed route, before the ECO round); +0.046 (sign-off)
+     - -3.530 (detailed route); 0.0 (sign-off)
+     - +0.058 (sign-off)
+     - 0 edges (80 gcells one to three tracks over)
+     - 0 (router)
+     - 51,764 placed, 720 of them spares / 828,564 um2 (53.7%)
+     - 2026-12-26_release_2.1.rst
+   * - 2026-12-26 01:42
+     - release commit 5834e67, run r9
+     - clean make signoff of all three layouts at the release bars: SIGNOFF PASS for tcm_chip (30 passed), tcm_chip_eco1 (31) and tcm_chip_acs8 (30); every project check passed but the derivative's floorplan check (utilization 53.7%, and the chain item fixed at 2eac704); all three final DEFs byte for byte as in r5 and d3
+     - +0.046 (sign-off, derivative)
+     - 0.0
+     - +0.058 (sign-off, derivative)
+     - 0 edges (derivative)
+     - 0 (DRC and LVS pass on all three)
+     - 51,764 placed / 828,564 um2 (derivative)
+     - 2026-12-26_release_2.1.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 

@@ -11,14 +11,15 @@ reads status, and a March C- BIST covers all 13 SRAMs. The core runs at
 
 ![routed chip](runs/acs8_routed.png)
 
-The routed chip of release 2.0 at ACS_WIDTH 8, the planned width (run d2,
-built again byte for byte by the release run r8 of commit df62184; 2,391.0
-um die): tile 0 in the south and tile 1 mirrored in the north, each with its
-ACS band (262.0 and 301.78 um high, the densest routing in red) between the
-decision-bank strips and its symbol band next to the symbol buffers, tile
-0's bands running on east of the strips, the centre channel with the input
-link's units at its west end and the reorder SRAM at its east end, and the
-keep-out in the north-east corner. Release 1.1's routed chip is
+The routed chip of release 2.1, the ACS width 8 derivative with its spare
+cells (run d3, built again by the release run r9 of commit 5834e67;
+2,391.0 um die): tile 0 in the south and tile 1 mirrored in the north, each
+with its ACS band (262.0 and 301.78 um high, the densest routing in red)
+between the decision-bank strips and its symbol band next to the symbol
+buffers, tile 0's bands running on east of the strips, the centre channel
+with the input link's units at its west end and the reorder SRAM at its east
+end, and the keep-out in the north-east corner. The 40 spare groups are
+marked in runs/acs8_placed.png. Release 1.1's routed chip is
 runs/layout_routed.png.
 
 ## Targets and results
@@ -32,30 +33,31 @@ byte for byte as in runs r2 and r3), made the ECO on that layout and ran the
 whole sign-off and the project's own checks on both layouts. The ECO's
 figures were recorded by `signoff run --record`
 (runs/2026-12-25_release_1.2.1.rst; release 1.1's figures are those of run
-r2, runs/2026-12-24_clock_skew.rst). Release 2.0, the ACS width 8
-derivative, is laid out from scratch on its own outline; its column comes
-from run d2 (runs/2026-12-25_release_2.0.rst), whose final DEF the release
-run r8 (a clean checkout of commit df62184, all three layouts) rebuilt byte
-for byte before signing all three off at the release bars. The chip is one
-flat level, so the sign-off timing is the flat timing.
+r2, runs/2026-12-24_clock_skew.rst). Release 2.1 is the ACS width 8
+derivative (release 2.0, laid out from scratch on its own outline) laid out
+again with spare cells; its column comes from run d3
+(runs/2026-12-26_release_2.1.rst), the layout that the release run r9
+builds again from a clean checkout. Release 2.0's column moved to the
+release notes. The chip is one flat level, so the sign-off timing is the
+flat timing.
 
-| target | specification | release 1.1 (run r2, again in r3 and r5) | release 1.2.1 (run r5) | release 2.0 (run d2, again in r8) | check |
+| target | specification | release 1.1 (run r2, again in r3 and r5) | release 1.2.1 (run r5) | release 2.1 (run d3) | check |
 |---|---|---|---|---|---|
-| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.67 ns fast | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.66 ns fast | +0.043 ns slow in func and bist, +3.04 ns in shift; +1.62 ns fast | signoff slack, 69 items |
-| hold | met at every corner and mode | +0.078 ns (fast, every mode), +0.250 ns slow | +0.078 ns (fast, every mode), +0.250 ns slow | +0.076 ns (fast, every mode), +0.254 ns slow | signoff slack |
-| throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | 13.05 cycles | 7.191 cycles at ACS_WIDTH 8 against the goal of 7.5 (bench run test=virus) | signoff goals |
-| die area | 5,477,000 um2, the outline of 52% utilization | 5,476,536 um2 (2,340.2 um square, 1,620.2 um core) | the same outline | 5,716,881 um2 (2,391.0 um square, 1,671.0 um core), against its own goal of 5,717,000 um2 | signoff goals, frozen |
-| instances | about 30,000 | 31,954 cells at synthesis, 41,888 placed without fill | 31,928 at the ECO's resynthesis, 41,937 placed | 40,339 cells at synthesis (two patches after the freeze), 50,378 placed without fill | signoff size |
-| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.3% (718,541 um2 of cells in 1,373,445 um2) | 52.4% (719,108 um2) | 52.8% (814,911 um2 of cells in 1,543,992 um2) | make check-utilization |
-| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.50 ns; skew 0.500 ns slow in every mode (0.294 ns typical, 0.174 ns fast) | 2.50 ns; skew 0.500 ns slow in func and bist, 0.501 ns in shift (0.295 ns typical, 0.175 ns fast) | 2.47 ns; skew 0.457 ns slow in func and bist, 0.504 ns in shift (0.239 ns typical, 0.129 ns fast) | make check-clocks, every mode and corner |
-| link port registers | within 300 ps of their mean | within 57 ps slow, 25 ps fast | within 56 ps slow, 25 ps fast | within 80 ps slow, 34 ps fast | make check-clocks, signoff clocks |
-| static IR drop | 2% per rail at 1.25 times the virus power (1.6% at it), 1.5% at clock cells | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV on VDD and 42.2 mW | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV on VDD and 42.3 mW | at 1.25 times: 5.63 mV (0.47%) on VDD, 4.40 mV (0.37%) on VSS, 5.63 mV at the worst clock buffer; at the virus power 3.74 mV on VDD and 51.2 mW | signoff ir, make ir-maps, make check-clock-ir |
-| DRC, LVS | kit decks clean | 0 markers (873 markers of a recommended bond-pad rule inside the pad cells are not counted; the kit's extra rules are not run above 10,000 cells), LVS 25 of 25 items | 0 markers (the same 873 pad-cell markers not counted, extra rules not run), LVS 25 of 25 items | 0 markers (the same 873 pad-cell markers not counted, extra rules not run), LVS 24 of 24 items | signoff drc, lvs |
-| bench, coverage | all runs pass on the RTL and on both netlists; 90% lines and branches | 12 of 12 runs; gatesim 24 of 24; 99.7% of lines, 99.4% of branches | 12 of 12 runs of the patched bench (test=input_map among them); gatesim 24 of 24; 99.7% of lines, 99.4% of branches | 17 of 17 runs of release 1.2.1's bench; gatesim 24 of 24; 99.7% of lines, 99.4% of branches | signoff bench, gatesim, coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 | 27 of 30 (90%), 18 of 20, on the patched RTL | 28 of 30 (93%), 18 of 20 | signoff mutants |
-| scan | three chains, every bit through | 1,943 flip-flops a chain, shift passes with rst_n high and low | 1,943, 1,943 and 1,945 flip-flops (the ECO's chain list), shift passes with rst_n high and low | 2,041 flip-flops in each of three chains, shift passes with rst_n high and low | make check-scan |
+| setup, core clock 7.2727 ns | met at the slow corner (1.08 V, 125 C, max RC) with 5% OCV and 3% uncertainty, in func, bist and shift | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.67 ns fast | +0.103 ns slow in func and bist, +3.18 ns in shift; +1.66 ns fast | +0.046 ns slow in func and bist, +3.17 ns in shift; +1.69 ns fast | signoff slack, 69 items |
+| hold | met at every corner and mode | +0.078 ns (fast, every mode), +0.250 ns slow | +0.078 ns (fast, every mode), +0.250 ns slow | +0.058 ns (fast, every mode), +0.215 ns slow | signoff slack |
+| throughput | 7.5 core cycles per 4D symbol at ACS_WIDTH 8, scaling with the width (15 at width 4) | 13.05 cycles at ACS_WIDTH 4 (bench run test=virus) | 13.05 cycles | 7.191 cycles at ACS_WIDTH 8 against the goal of 7.5 (bench run test=virus), which the project's simulator now reads too | signoff goals |
+| die area | 5,477,000 um2, the outline of 52% utilization | 5,476,536 um2 (2,340.2 um square, 1,620.2 um core) | the same outline | 5,716,881 um2 (2,391.0 um square, 1,671.0 um core), against its own goal of 5,717,000 um2, as release 2.0 | signoff goals, frozen |
+| instances | about 30,000 | 31,954 cells at synthesis, 41,888 placed without fill | 31,928 at the ECO's resynthesis, 41,937 placed | 40,300 cells at synthesis (sign-off's size check, as release 2.0), 51,764 placed without fill, 720 of them spare cells | signoff size |
+| utilization | 52% of the core less SRAMs, halos and keep-out, with 1.5 points for repair and hold cells | 52.3% (718,541 um2 of cells in 1,373,445 um2) | 52.4% (719,108 um2) | 53.7% with the spares (828,564 um2 of cells in 1,543,992 um2), 53.1% without them: over by 0.2 points, listed in signoff/pending | make check-utilization |
+| core insertion delay, skew | 3.5 ns, 0.6 ns | 2.50 ns; skew 0.500 ns slow in every mode (0.294 ns typical, 0.174 ns fast) | 2.50 ns; skew 0.500 ns slow in func and bist, 0.501 ns in shift (0.295 ns typical, 0.175 ns fast) | 2.47 ns; skew 0.563 ns slow in every mode (0.322 ns typical, 0.172 ns fast) | make check-clocks, every mode and corner |
+| link port registers | within 300 ps of their mean | within 57 ps slow, 25 ps fast | within 56 ps slow, 25 ps fast | within 90 ps slow, 37 ps fast | make check-clocks, signoff clocks |
+| static IR drop | 2% per rail at 1.25 times the virus power (1.6% at it), 1.5% at clock cells | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV on VDD and 42.2 mW | at 1.25 times: 4.95 mV (0.41%) on VDD, 3.64 mV (0.30%) on VSS, 4.95 mV at the worst clock buffer; at the virus power 3.53 mV on VDD and 42.3 mW | at 1.25 times: 5.92 mV (0.49%) on VDD, 4.47 mV (0.37%) on VSS, 5.92 mV at the worst clock buffer; at the virus power 3.93 mV on VDD and 52.1 mW | signoff ir, make ir-maps, make check-clock-ir |
+| DRC, LVS | kit decks clean | 0 markers (873 markers of a recommended bond-pad rule inside the pad cells are not counted; the kit's extra rules are not run above 10,000 cells), LVS 25 of 25 items | 0 markers (the same 873 pad-cell markers not counted, extra rules not run), LVS 25 of 25 items | 0 markers (the same 873 pad-cell markers not counted, extra rules not run), LVS 24 of 24 items (run r9) | signoff drc, lvs |
+| bench, coverage | all runs pass on the RTL and on both netlists; 90% lines and branches | 12 of 12 runs; gatesim 24 of 24; 99.7% of lines, 99.4% of branches | 12 of 12 runs of the patched bench (test=input_map among them); gatesim 24 of 24; 99.7% of lines, 99.4% of branches | 17 of 17 runs of release 1.2.1's bench; gatesim 24 of 24 (run r9); coverage as release 2.0 (run r9) | signoff bench, gatesim, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 | 27 of 30 (90%), 18 of 20, on the patched RTL | 2 of 2 items in run r9 (the RTL of release 2.0) | signoff mutants |
+| scan | three chains, every bit through | 1,943 flip-flops a chain, shift passes with rst_n high and low | 1,943, 1,943 and 1,945 flip-flops (the ECO's chain list), shift passes with rst_n high and low | 2,041 flip-flops in each of three chains, 40 spare scan flip-flops in none, shift passes with rst_n high and low | make check-scan |
 | four-state start | no control output unknown after reset | passes | passes | passes | make xcheck |
-| equivalence | the final netlist equals the synthesized one and the RTL | passes | passes against the resynthesized patched RTL | passes against the derivative's patched RTL | signoff equiv, rtl |
+| equivalence | the final netlist equals the synthesized one and the RTL | passes | passes against the resynthesized patched RTL | passes against the derivative's patched RTL, spares in the netlist (run r9) | signoff equiv, rtl |
 | ECO size | the ECO's own goals, derived from the patch (specification, section ECO 1) | | 53 cells added against 120, 134 nets rerouted against 250 (met); 4 removed, 8 sized in place, none moved | signoff frozen, goals |
 
 ## State
@@ -78,43 +80,39 @@ signed off; release 1.2.1 replaces it with the same function. Nothing of
 either release stands in signoff/pending.
 
 Since the flow's settings file became a make variable for the derivative
-and the flow gained the derivative's placement and clock settings, runs r6,
-r7 and r8 (clean checkouts of 63dba33, c21056b and df62184, one `make
-signoff SIGNOFF_ARGS=--release` each, r7 and r8 with all three layouts) gave
-release 1.1's and ECO 1's final DEFs byte for byte (sha256 578b74bf... and
+and the flow gained the derivative's placement, clock, spare and repair
+settings, runs r6 to r9 (clean checkouts of 63dba33, c21056b, df62184 and
+5834e67, one `make signoff SIGNOFF_ARGS=--release` each, r7 to r9 with all
+three layouts) gave release 1.1's and ECO 1's final DEFs byte for byte (sha256 578b74bf... and
 58e572af...) and SIGNOFF PASS for both at the release bars, with every
 project check passed.
 
-Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is signed off:
-release 1.2.1's chip and function at eight ACS states a cycle, laid out
-from scratch on its own outline at 52% (core 1,671.0 um, die 2,391.0 um
-square, 5,716,881 um2 against the die-area goal of 5,717,000). Its RTL is
-release 1.1's rtl/ with eco/eco1/rtl.patch, acs8/width.patch and two
-patches made after the freeze with their reasons: the traceback reads all
-four decision banks at each decode step, which took tile 1's decision-bank
-clock-gate enables from -0.082 ns after detailed routing (run d1) to
-+1.66 ns, and the ACS array keeps a copy of the select registers per four
-lanes (design review D2), made because the first ACS cycle read -0.104 ns
-at placement on the new outline. The clock tree script sizes the gated
-branches and balances the gated register groups, which took the core
-skew before the ECO round from 0.622 ns (d1) to 0.459 ns, and the
-derivative's placement is routability-driven. Run d2 (the derivative's
-build at commit cb2da2b, runs/2026-12-25_release_2.0.rst) is the release
-layout; run r8 (a clean checkout of commit df62184, one `make signoff
-SIGNOFF_ARGS=--release` of all three layouts from an empty folder, 150
-minutes) gave SIGNOFF PASS for tcm_chip_acs8 at the release bars (30
-passed; lock, frozen, levels and faults not applicable), with its final DEF
-byte for byte run d2's (sha256 d81697e4...), and every project check passed
-on its layout. The virus run gives 7.191 cycles
-per 4D symbol against 7.5, setup +0.043 ns and hold +0.076 ns at the worst
-corners, 51.2 mW at the virus power, 5.63 mV of drop at 1.25 times it, core
-skew 0.457 ns. Its hand-off views are in handoff/acs8, and the integration
-notes' section Release 2.0 says what changes for the chip team. Open: the
-first ACS cycle is still the worst core path (+0.056 ns at sign-off,
--0.036 ns after detailed routing, mended by the ECO round), port B's BIST
-compare term is a listed func crossing because a placement buffer keeps
-func's constant from it, and release 1.1's open items stand. signoff/pending
-is empty.
+Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is signed off in
+run r8 (runs/2026-12-25_release_2.0.rst). It is rebuilt from its release
+commit df62184 with `make acs8-signoff`; its figures are in the release
+notes.
+
+Release 2.1 is release 2.0 laid out again with 40 groups of spare cells
+for metal-only changes (720 cells, 8,927 um2; handoff/acs8/spares.rst), on
+the same outline, RTL and shared constraints. The count follows from ECO 1's
+patch mapped onto the spare kinds (five groups a change), as the
+specification's section Release 2.1 derives. The derivative's own
+constraints set the SRAM BIST enables' constants where their nets start, so
+port B's compare term needs no crossing listing, and B_BIST_EN's register
+meets hold in shift at +0.178 ns fast and +0.521 ns slow. The project's
+simulator now reads the virus run's throughput as sign-off does (7.191; it
+had read 7.198 at the kit models' 1ns/10ps time base). The clock tree
+script sizes weak trunk cells above late registers, keeps the gated-group
+balance to nearby nets, and the global-route and ECO repairs of the
+derivative change the failing paths' cells alone. Run d3 (the derivative's
+build at commit de813d3, runs/2026-12-26_release_2.1.rst) is the release
+layout: sign-off's slack, power, IR, routing, exceptions and constrained
+checks pass on it (setup +0.046 ns, hold +0.058 ns, 52.13 mW, 5.92 mV at
+1.25 times the virus power), with its record row renewed. The release run r9 (a clean checkout of 5834e67, one `make signoff SIGNOFF_ARGS=--release` of all three layouts from an empty folder, 137 minutes) rebuilt d3's final DEF byte for byte (sha256 2082163b...) and gave SIGNOFF PASS for tcm_chip_acs8 at the release bars (30 passed; lock, frozen, levels and faults not applicable), with every project check passed on its layout but the floorplan check's utilization item and its chain item (the latter fixed after the release commit, at 2eac704). Open:
+utilization is 53.7% with the spares against 52% and 1.5 points (53.1%
+without them), listed as acs8:utilization in signoff/pending after three
+attempts; the first ACS cycle is still the worst core path; the core skew
+is 0.563 ns against 0.6; release 1.1's open items stand.
 
 The lock check passes in the working checkout for all three configurations.
 The RTL of release 1.1 is frozen at commit c89ae8b; release 1.2.1's RTL and
@@ -137,7 +135,7 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
 | `make signoff` | the whole chip from a clean checkout to GDS, the ECO 1 layout and the ACS width 8 derivative's layout, then for each `signoff run` (signoff/tcm_chip.toml, signoff/tcm_chip_eco1.toml, signoff/tcm_chip_acs8.toml) and the project's own checks (clocks, clock-buffer IR drop, IR maps, hand-off views, four-state start, utilization, scan shift), each with its bad-input test; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make eco1-signoff` | ECO 1 alone: the patched copy of the RTL and bench (`make eco1-src`), its resynthesis, the changed cones resynthesised against release 1.1's routed timing and the ECO stage on that database in build/eco1 (`make eco1`), its GDS and hand-off views (`make eco1-handoff`), sign-off and the project's checks on it; `make eco1-image` draws the ECO's cells, `make eco1-nets` sorts its rerouted nets, `make eco1-faults` runs the faults planted in its logic (outside CI) |
-| `make acs8-signoff` | the ACS width 8 derivative alone (release 2.0): the patched copy of the RTL and bench (`make acs8-src`: release 1.1's rtl/ and tb/ with ECO 1's patches and the patches in acs8/), release 1.1's flow on acs8/settings.tcl in build/acs8 (`make acs8-place`, `make acs8-backend`, `make acs8-handoff`), sign-off of tcm_chip_acs8 and the project's checks on its layout; `make acs8-ci` is its part of CI, `make acs8-image` draws the placed and routed layout, `make acs8-handoff-copy` copies its LEF, Liberty and pinout to handoff/acs8, `make acs8-record` its pictures and IR maps to runs/, and `make acs8-faults` runs the faults planted in its RTL (outside CI) |
+| `make acs8-signoff` | the ACS width 8 derivative alone (release 2.1): the patched copy of the RTL and bench (`make acs8-src`: release 1.1's rtl/ and tb/ with ECO 1's patches and the patches in acs8/), release 1.1's flow on acs8/settings.tcl in build/acs8 (`make acs8-place`, `make acs8-backend`, `make acs8-handoff`), sign-off of tcm_chip_acs8 and the project's checks on its layout; `make acs8-ci` is its part of CI, `make acs8-image` draws the placed and routed layout, `make acs8-handoff-copy` copies its LEF, Liberty, pinout and spare list to handoff/acs8, `make acs8-record` its pictures and IR maps to runs/, `make acs8-spares` lists and checks its spare cells, `make acs8-spare-map` maps ECO 1's patch onto the spare kinds, and `make acs8-faults` runs the faults planted in its RTL (outside CI) |
 | `make mutant-proofs` | property proofs of the mutants that survive sign-off's draw (tests/formal, outside CI, 600 s a proof) |
 | `make handoff` | the hand-off views in build/flow/handoff: GDS with seal ring and fill, netlist with and without physical cells, SPEF at slow, typical and fast extraction, the SDC of each mode, LEF abstract, Liberty timing models at slow, typical and fast, and doc/pinout.rst checked against the layout; `make check-handoff` reads them back |
 | `make ir-maps` | static IR drop of both rails at 1.25 times the virus power from sign-off's instance power, maps and worst instances, and the check against 2% and 1.5% at clock cells |
@@ -154,12 +152,12 @@ is fine); every result is rebuilt from committed files.
 | tb/ | chip-level testbench and its SRAM models |
 | model/ | bit-exact reference model and the generator of tests/cases |
 | tests/ | test vectors (tests/cases) and unit benches (tests/unit) |
-| constraints/ | SDC for the modes func, bist and shift |
+| constraints/ | SDC for the modes func, bist and shift, and the derivative's own additions |
 | flow/ | floorplan, power grid, placement, scan, clock and ECO scripts |
 | tools/ | everything specific to the synthesis and layout tools |
 | scripts/ | the project's own checks |
 | eco/ | ECO 1: RTL and bench patches, the patched copy's design description, its test vectors and make rules |
-| acs8/ | release 2.0, the ACS width 8 derivative: its RTL patches, layout settings, design description, planted faults and make rules |
+| acs8/ | releases 2.0 and 2.1, the ACS width 8 derivative: its RTL patches, layout settings, design description, planted faults and make rules |
 | signoff/ | sign-off configurations of the releases and the derivative, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review, pinout |
 | runs/ | table of runs and a record of each run that decided something |
