@@ -115,8 +115,10 @@ included.
 link_in_clk also clocks the output link, so the demodulator must keep it
 running until the stream's last byte has left (STATUS.STREAM_DONE). A link
 clock below about 2.2 MHz is taken by the chip as stopped, because it looks
-for a link clock edge in every 64 core cycles. spi_sck needs to run only
-during frames.
+for a link clock edge in every 64 core cycles. link_in_clk may run at any
+frequency from 2.2 to 100 MHz and may change it during a stream, with no
+high or low phase shorter than at 100 MHz. spi_sck needs to run only during
+frames.
 
 Board timing
 ------------

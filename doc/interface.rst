@@ -71,10 +71,13 @@ read            command (bit 7 = 1, bits 6:0 address), dummy, any
 ==============  ============================================================
 
 In a read frame the register is sampled in the core domain during the dummy
-byte, and its value is shifted out on spi_miso during the third byte. A write
-takes effect in the core domain after its 16th rising edge. A frame that ends
-early is ignored. Bits after the frame's last byte are ignored, and MISO is 0
-outside the data byte of a read.
+byte, and its value is shifted out on spi_miso during the third byte. Bit 7
+of the data is launched on the 16th rising edge and bit 0 on the 23rd. A
+write takes effect in the core domain after its 16th rising edge. A write
+frame that ends before its 16th rising edge is ignored. A read frame that
+ends after its 8th rising edge is still served, so a BLOCKS0 read cut after
+that holds the high byte. Bits after the frame's last byte are ignored, and
+MISO is 0 outside the data byte of a read.
 
 Registers
 ---------
@@ -123,9 +126,12 @@ or while the datapath is out of reset and STREAM_DONE is 0. STREAM_DONE is 1
 once the stream's last byte has left on the output link, stays 0 for an
 endless stream, and clears with the soft reset, as OVERFLOW does. Symbols
 sent while the datapath is in reset do not set OVERFLOW. IRQ_STATUS bits are
-set on the rising edge of STREAM_DONE and BIST_DONE. BLOCKS counts the
-blocks that sent bytes since the soft reset was cleared; reading BLOCKS0
-holds the high byte that the next read of BLOCKS1 returns.
+set on the rising edge of STREAM_DONE and BIST_DONE. BIST_DONE and the fail
+flags keep their value through the soft reset until the next rst_n or BIST
+start. BLOCKS counts the blocks whose last byte has left since the soft
+reset was cleared; reading BLOCKS0 holds the high byte that the next read of
+BLOCKS1 returns. BLOCKS1 always returns the held byte, which rst_n clears
+and the soft reset keeps.
 
 INPUT_MAP undoes a demodulator fault that negates Q (an inverted spectrum)
 or exchanges I and Q. The chip maps every channel symbol from the input link
@@ -155,6 +161,10 @@ BLOCKS0 read in the cycle of an increment       BLOCKS0 and the held BLOCKS1 are
                                                 pair, the count before the increment
 soft reset and a block finishing in one cycle   BLOCKS is cleared
 BIST_START written while BIST runs              ignored
+CTRL written while BIST runs                    BIST_START is ignored and SOFT_RESET follows
+                                                the write as at other times; the datapath
+                                                leaves reset when the run ends if SOFT_RESET
+                                                is then 0
 RATE, LENGTH or INPUT_MAP written outside       ignored
 soft reset
 INPUT_MAP written in the frame just before the  the write takes effect before the soft reset

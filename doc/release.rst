@@ -22,8 +22,8 @@ Verdict
 Run r9 built a clean checkout of commit 5834e67 from an empty folder with
 one ``make signoff SIGNOFF_ARGS=--release`` at 8 threads (137 minutes):
 release 1.1's flow, ECO 1 on its layout and the derivative's flow with the
-spares, each signed off at the release bars with the project's checks on its
-layout. Release 1.1's and ECO 1's final DEFs came out byte for byte (sha256
+spares, each followed by sign-off at the release bars and the project's
+checks on its layout. Release 1.1's and ECO 1's final DEFs came out byte for byte (sha256
 578b74bf... and 58e572af...), and the derivative's as in run d3 (sha256
 2082163b59005150c985d52defcbd140e27847547088344bc49f1a0aa93a573e)::
 
@@ -31,7 +31,7 @@ layout. Release 1.1's and ECO 1's final DEFs came out byte for byte (sha256
     SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
     SIGNOFF PASS tcm_chip_acs8: 30 passed; not applicable: lock, frozen, levels, faults
 
-Release 2.1 is signed off at the release bars, with its die-area and throughput goals met and its record row (renewed from run d3) within 2% (16 of 16). Every project check passed on release 1.1's and ECO 1's layouts. On release 2.1's layout every project check passed, each with its bad-input test, but the floorplan check: its utilization item misses (53.7% against 52% and 1.5 points, listed in signoff/pending), and its chain item counted the 40 spare flip-flops as missing from the chains, which commit 2eac704 fixed after the release commit (it passes on d3). The make therefore ended with exit 2. Memory BIST passes on the final netlist in sign-off's gate-level runs (gatesim 24 of 24). The lock is not applicable beside a clean checkout; it passes at all three levels in the working checkout.
+Release 2.1 is not signed off, because the floorplan check's utilization item misses on its layout after three attempts (53.7% against 52% and 1.5 points, listed as acs8:utilization in signoff/pending). Its die-area and throughput goals are met and its record row (renewed from run d3) is within 2% (16 of 16). Every project check passed on release 1.1's and ECO 1's layouts. On release 2.1's layout every other project check passed, each with its bad-input test, but the floorplan check's chain item, which counted the 40 spare flip-flops as missing from the chains; commit 2eac704 fixed it after the release commit (it passes on d3). The make therefore ended with exit 2. Memory BIST passes on the final netlist in sign-off's gate-level runs (gatesim 24 of 24). The lock is not applicable beside a clean checkout; it passes at all three levels in the working checkout.
 
 Main figures
 ~~~~~~~~~~~~

@@ -212,7 +212,9 @@ covers steps 176k - 32 to 176k + 223. Its local address a = step - 176k + 32
 runs from 0 to 255. Addresses 0 to 31 are warm-up, 32 to 207 are the output
 steps 176k to 176k + 175, and 208 to 255 are traceback steps. Consecutive
 blocks overlap by 80 steps, and each step of an overlap is written into both
-tiles. Even blocks go to tile 0 and odd blocks to tile 1.
+tiles. Even blocks go to tile 0 and odd blocks to tile 1. A block is decoded
+once its address 255 is loaded, so each complete block of an endless stream
+leaves without waiting for more input.
 
 Block 0 has no warm-up. It holds addresses 32 to 255 (steps 0 to 223), and
 its add-compare-select pass starts at address 32 from the known zero state.
@@ -695,19 +697,18 @@ and has no port budget.
 SPI
 ~~~
 
-The host's side of each SPI pin takes 40% of the 50 ns period, 20 ns,
-counted from the rising edge of spi_sck. spi_mosi and spi_cs_n are stable at
-the pins from 20 ns after a rising edge to the next rising edge, at which the
-chip samples them, which leaves 50 - 20 - 1.5 = 28.5 ns for the pad and the
-wire to the register. spi_miso is launched on the rising edge of spi_sck, and
-the host samples it on the next rising edge with 20 ns of setup, which leaves
-the same 28.5 ns for the clock pad, the SPI tree, the register and the output
-pad (3.4 ns at 5 pF). A falling-edge launch would leave 25 - 20 - 1.5 =
-3.5 ns for that path, less than the output pad alone with the clock pad and
-tree in front of it. A read frame has a dummy byte between address and data,
-and its eight periods (400 ns, 55 core cycles)
-cover the request toggle into the core domain, the register read and the
-acknowledge back, each with its two-flop synchronizer.
+The host's side of each SPI pin takes 40% of the 50 ns period, 20 ns. The
+host changes spi_mosi and spi_cs_n within 20 ns after the falling edge of
+spi_sck, and the chip samples them at the next rising edge, which leaves
+25 - 20 - 1.5 = 3.5 ns for the pad and the wire to the register. spi_miso is
+launched on the rising edge of spi_sck, and the host samples it on the next
+rising edge with 20 ns of setup, which leaves 50 - 20 - 1.5 = 28.5 ns for
+the clock pad, the SPI tree, the register and the output pad (3.4 ns at
+5 pF). A falling-edge launch would leave that path the inputs' 3.5 ns, less
+than the output pad alone with the clock pad and tree in front of it. A read
+frame has a dummy byte between address and data, and its eight periods
+(400 ns, 55 core cycles) cover the request toggle into the core domain, the
+register read and the acknowledge back, each with its two-flop synchronizer.
 
 Input FIFO depth
 ~~~~~~~~~~~~~~~~

@@ -92,7 +92,8 @@ run r8 (runs/2026-12-25_release_2.0.rst). It is rebuilt from its release
 commit df62184 with `make acs8-signoff`; its figures are in the release
 notes.
 
-Release 2.1 is release 2.0 laid out again with 40 groups of spare cells
+Release 2.1 is not signed off, because its layout misses the utilization
+target (below). It is release 2.0 laid out again with 40 groups of spare cells
 for metal-only changes (720 cells, 8,927 um2; handoff/acs8/spares.rst), on
 the same outline, RTL and shared constraints. The count follows from ECO 1's
 patch mapped onto the spare kinds (five groups a change), as the
