@@ -74,7 +74,7 @@ $(ECO1)/edits.tcl: $(ECO1_CONES)/resynthesised
 $(ECO1_STAMPS)/eco.sum: $(ECO1)/edits.tcl $(RELEASE)/9_eco.odb FORCE
 	@mkdir -p $(ECO1_STAMPS)
 	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS)"; \
-	   sha256sum $(ECO1)/edits.tcl $(RELEASE)/9_eco.odb $(RELEASE)/scan_chains.txt $(SDC) $(BACKEND_COMMON) flow/clock_nets.tcl flow/eco_patch.tcl; } > $@.new
+	   sha256sum $(ECO1)/edits.tcl $(RELEASE)/9_eco.odb $(RELEASE)/scan_chains.txt $(SDC) $(BACKEND_COMMON) flow/clock_nets.tcl flow/eco_patch.tcl flow/ring_space.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the ECO stage changed"; fi
 
 $(ECO1)/eco1.odb: $(ECO1_STAMPS)/eco.sum

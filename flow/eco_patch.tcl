@@ -514,6 +514,15 @@ tee -variable said {check_antennas}
 if {![regexp {([0-9]+) net(s)? violat} $said -> antennas]} { error "the antenna check gave no count" }
 figure antenna_nets $antennas
 
+# The ECO's metal change beside the patch: the core ring's TopMetal2 sides
+# spaced for wide lines (flow/ring_space.tcl), then both supply nets checked
+# for shapes cut off from the rest of the grid.
+source [file join [file dirname [info script]] ring_space.tcl]
+figure ring_sides_spaced [space_top2_ring 5.0]
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build/$stage.$net.rpt
+}
+
 save_stage $stage
 write_def $build/final.def
 write_verilog $build/final.v
