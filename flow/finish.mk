@@ -3,7 +3,7 @@
 
 include tools/xcheck.mk
 
-.PHONY: gds handoff handoff-copy pinout check-handoff check-handoff-test check-pinout-test ir-maps ir-maps-record \
+.PHONY: gds handoff handoff-copy pinout check-wide-space check-wide-space-test check-handoff check-handoff-test check-pinout-test ir-maps ir-maps-record \
     check-ir check-ir-test check-clocks check-clocks-test check-clock-ir check-clock-ir-test check-scan check-scan-test \
     xcheck xcheck-test check-utilization check-utilization-test finish-checks finish-tests signoff
 
@@ -329,10 +329,26 @@ check-utilization-test: $(FINAL_DEF)
 	    --pinout $(PINOUT) --lef $(CELL_LEF) $(IO_LEF) $(MACRO_LEFS) > $(BUILD)/bad/utilization/run.log 2>&1
 	grep '^FAIL utilization' $(BUILD)/bad/utilization/run.log
 
-finish-checks: check-clocks check-clock-ir ir-maps check-handoff xcheck check-utilization check-scan
+# Space beside wide TopMetal2 lines in the final GDS, the kit's rule TM2.bR
+# as the layout rules state it, which sign-off's deck does not report
+# between two wide lines (scripts/check_wide_space.py)
+check-wide-space: $(BUILD)/final.gds scripts/check_wide_space.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_wide_space.py --gds $(BUILD)/final.gds --report $(CHECKS)/wide_space.txt
+
+# The check must fail on the final GDS with two 10 um lines 3 um apart
+# added below the die, and list that pair.
+check-wide-space-test: $(BUILD)/final.gds scripts/check_wide_space.py
+	rm -rf $(BUILD)/bad/wide_space && mkdir -p $(BUILD)/bad/wide_space
+	! $(PYTHON_EXE) scripts/check_wide_space.py --gds $(BUILD)/final.gds --plant > $(BUILD)/bad/wide_space/run.log 2>&1
+	planted=$$(sed -n 's/^planted: .* at (\(.*\)) um$$/\1/p' $(BUILD)/bad/wide_space/run.log); \
+	test -n "$$planted" && grep -qF "  at ($$planted) um: 3.00 um apart" $(BUILD)/bad/wide_space/run.log
+	@echo "check-wide-space-test: the check fails on two wide lines 3 um apart and lists them"
+
+finish-checks: check-clocks check-clock-ir ir-maps check-handoff xcheck check-utilization check-scan check-wide-space
 
 finish-tests: check-clocks-test check-clock-ir-test check-ir-test check-handoff-test check-pinout-test xcheck-test \
-    check-utilization-test check-scan-test
+    check-utilization-test check-scan-test check-wide-space-test
 
 # Everything from the RTL to the GDS, sign-off and the project's own
 # checks, for release 1.1's layout, then for ECO 1's and then for the ACS
