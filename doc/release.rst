@@ -1,6 +1,88 @@
 Stratford-TCMD release notes
 ============================
 
+Known issues
+------------
+
+Faults in layouts that sign-off passes, each by the name of the check that
+it breaks. Each stands until its layout is built again with the fix.
+
+* tcm_chip:drc:rule/TM2.bR (release 1.1). The core ring's two TopMetal2
+  lines on the south and north sides, each 10 um wide, are 3.00 um apart
+  along the whole side, where the kit's layout rules (section TopMetal2)
+  ask for 5.0 um beside a line wider than 5.0 um over a run of more than
+  50 um. ``make check-wide-space`` fails on the layout with two pairs, at
+  (1170.00, 347.38) and (1170.00, 1992.44) um, each with a wide edge of
+  1,656 um (run e1's build of release 1.1, whose final DEF is release 1.1's
+  byte for byte). Release 1.2.2 mends it on ECO 1's layout; release 1.1's
+  own layout is not built again.
+* tcm_chip_acs8:drc:rule/TM2.bR (release 2.1). The same ring gap on the
+  derivative's outline: two pairs at (1195.44, 347.38) and
+  (1195.44, 2045.36) um, 3.00 um apart, each with a wide edge of 1,707 um
+  (run e1's build of run d3's layout, final DEF byte for byte). Release
+  2.0's layout has the same ring settings; it was not built again to run
+  the check.
+
+Sign-off's DRC passes both, because the kit's deck does not report two wide
+TopMetal2 lines that face each other: it passes two 10 um lines 3 um apart
+on a test layout. ``make check-wide-space`` checks the rule as the layout
+rules state it on each final GDS.
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 is release 1.2.1 with the core ring's TopMetal2 sides spaced
+for wide lines, a change in TopMetal1, TopVia2 and TopMetal2 alone (sign-off
+level tcm_chip_eco1, ``make eco1-signoff``). Its function, netlist, cells
+and signal wiring are release 1.2.1's. The ring's outer TopMetal2 line on
+each of the south and north sides lies 2.0 um further from the core, so that
+the two lines are 5.0 um apart, with its vias to TopMetal1 (23 on the south
+side, 19 on the north) and the ends of the TopMetal1 lines that meet it
+there (the ring's west and east sides and the VDD straps), each 2.0 um
+longer. The ECO stage makes the move after the patch (flow/ring_space.tcl)
+and then checks both supply nets for shapes cut off from the grid.
+runs/2026-12-27_ring_space.rst records the runs.
+
+Verdict
+~~~~~~~
+
+Run e1 is this change's build in the working checkout at 8 threads: release
+1.1's flow and the derivative's at commit 533bd7e, whose final DEFs came out
+byte for byte as released (sha256 578b74bf... and 2082163b...), and ECO 1
+again at commit 948a3a4 on release 1.1's layout, signed off with ``make
+eco1-signoff SIGNOFF_ARGS=--release``::
+
+    SIGNOFF PASS tcm_chip_eco1: 32 passed; not applicable: levels, faults
+
+Release 1.2.2 is signed off. Every project check passed on its layout, each
+with its bad-input test, the wide TopMetal2 space among them (no pair). The
+frozen check passes (ports, pins, pin order, outline and placement), and the
+size goals are met: 53 cells added against 120, 135 nets rerouted against
+250, one more than release 1.2.1's 134: the change touches one net, VDD,
+whose special wiring is all that differs in the final DEF (sha256
+baed15cfbca03077f6d00bedbfa23d6513c8897a717aeb77d39948cfde49f24f). It came
+out byte for byte as a trial run of flow/ring_space.tcl on ECO 1's former
+database. The committed hand-off LEF and Liberty views in handoff/eco1
+equal the rebuilt ones (rebuilt 4 of 4), and the record row holds (16 of
+16).
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure of release 1.2.1 holds on run e1 unchanged: setup +0.103 ns
+(slow, func and bist), +3.18 ns (slow, shift); hold +0.078 ns (fast); core
+clock insertion 2.50 ns and skew 0.500 ns (slow, func and bist), 0.501 ns
+(shift); 42.3 mW at the virus workload; IR drop 4.95 mV on VDD and 3.64 mV
+on VSS at 1.25 times the virus power (the same worst instances), 3.53 mV at
+it; 13.05 core cycles per 4D symbol; chains of 1,943, 1,943 and 1,945
+flip-flops; DRC 0 markers (the 873 pad-cell markers of Pad.fR not counted,
+the extra rules not run), LVS 25 of 25 items.
+
+Open items
+~~~~~~~~~~
+
+* Release 1.2.1's open items stand.
+
 Release 2.1
 -----------
 
@@ -154,6 +236,11 @@ Open items
 Release 1.2.1
 -------------
 
+Release 1.2.1 is replaced by release 1.2.2, which has the same function,
+netlist and signal wiring, and mends the core ring's TopMetal2 gap that
+breaks the kit's rule TM2.bR on release 1.2.1's layout (see Known issues,
+where release 1.1 lists the same gap).
+
 Release 1.2.1 has the function of release 1.2, the input symbol map with
 register 0x0F INPUT_MAP, and a smaller ECO on release 1.1's routed layout.
 The RTL and bench patches in eco/eco1 are those of release 1.2. The ECO now
@@ -176,7 +263,7 @@ that layout, and sign-off with the project's checks on both layouts::
     SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
     SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
 
-Release 1.2.1 is signed off. Its size goals are met: 53 cells added against
+Sign-off passed release 1.2.1 at the release bars, which do not show the ring gap. Its size goals are met: 53 cells added against
 120 and 134 nets rerouted against 250, with 4 cells removed, 8 sized in
 place and none moved. Every project check passed on the ECO's layout in
 the same make. The ECO's figures in runs/signoff.csv were recorded with

@@ -949,6 +949,15 @@ Metal5 straps, 2 um at a 12 um pitch, cross each SRAM strip and connect to
 the macros' Metal4 supply pins, and the TopMetal1 straps above them connect
 to the Metal5 straps.
 
+The ring is two 10 um lines a layer, VDD outside, 3 um apart on TopMetal1
+(its west and east sides). On TopMetal2 (its south and north sides) the
+kit's layout rules ask for 5.0 um beside a line wider than 5.0 um over a
+run of more than 50 um (rule TM2.bR). Release 1.2.2's layout has its outer
+TopMetal2 lines 5.0 um from the inner ones, moved 2.0 um out by ECO 1's
+stage with their vias and the TopMetal1 ends on them. Release 1.1's and the
+derivative's layouts keep 3 um there, a known issue of those releases (release
+notes, Known issues).
+
 Run s9 had the TopMetal1 straps at half the pitch over the ACS bands, where
 the ACS arrays draw most of the current, and read 0.30% of drop on VDD
 against the 1.6% limit at virus power. Each strap's via stacks take Metal2 to

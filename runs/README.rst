@@ -280,6 +280,16 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass on all three)
      - 51,764 placed / 828,564 um2 (derivative)
      - 2026-12-26_release_2.1.rst
+   * - 2026-12-27 01:39
+     - release 1.1 and the derivative at 533bd7e, ECO 1 at 948a3a4 (ring spacing), run e1
+     - release 1.1's and the derivative's layouts rebuilt byte for byte, ECO 1 routed again with the core ring's TopMetal2 sides 5.0 um apart; make eco1-signoff at the release bars: SIGNOFF PASS tcm_chip_eco1 (32 passed), every project check passed; make check-wide-space fails on release 1.1's and the derivative's layouts (2 pairs each, 3.00 um)
+     - +0.103 (sign-off, ECO 1)
+     - 0.0
+     - +0.078 (sign-off, ECO 1)
+     - as release 1.1
+     - 0 (DRC and LVS pass)
+     - 41,937 placed / 719,108 um2 (ECO 1)
+     - 2026-12-27_ring_space.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 
