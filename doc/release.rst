@@ -13,13 +13,13 @@ it breaks. Each stands until its layout is built again with the fix.
   ask for 5.0 um beside a line wider than 5.0 um over a run of more than
   50 um. ``make check-wide-space`` fails on the layout with two pairs, at
   (1170.00, 347.38) and (1170.00, 1992.44) um, each with a wide edge of
-  1,656 um (run e1's build of release 1.1, whose final DEF is release 1.1's
-  byte for byte). Release 1.2.2 mends it on ECO 1's layout; release 1.1's
+  1,656 um (runs e1 and r10, whose final DEFs are release 1.1's byte for
+  byte). Release 1.2.2 mends it on ECO 1's layout; release 1.1's
   own layout is not built again.
 * tcm_chip_acs8:drc:rule/TM2.bR (release 2.1). The same ring gap on the
   derivative's outline: two pairs at (1195.44, 347.38) and
   (1195.44, 2045.36) um, 3.00 um apart, each with a wide edge of 1,707 um
-  (run e1's build of run d3's layout, final DEF byte for byte). Release
+  (runs e1 and r10, whose final DEFs are run d3's byte for byte). Release
   2.0's layout has the same ring settings; it was not built again to run
   the check.
 
@@ -53,6 +53,15 @@ again at commit 948a3a4 on release 1.1's layout, signed off with ``make
 eco1-signoff SIGNOFF_ARGS=--release``::
 
     SIGNOFF PASS tcm_chip_eco1: 32 passed; not applicable: levels, faults
+
+Run r10 built a clean checkout of commit 948a3a4 from an empty folder with
+one ``make signoff SIGNOFF_ARGS=--release`` at 8 threads (131 minutes), all
+three layouts. Release 1.1's and release 2.1's final DEFs came out byte for
+byte as released and release 1.2.2's as in run e1, and the ECO's verdict
+was the same but for the lock, which is not applicable beside a clean
+checkout::
+
+    SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
 
 Release 1.2.2 is signed off. Every project check passed on its layout, each
 with its bad-input test, the wide TopMetal2 space among them (no pair). The

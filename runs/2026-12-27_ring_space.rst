@@ -4,8 +4,8 @@ The core ring's TopMetal2 gap, release 1.2.2 (runs e1 and r10)
 ECO 1's layout (release 1.2.1, sign-off level tcm_chip_eco1) broke the kit's
 rule TM2.bR at two places, (1170.00, 347.38) and (1170.00, 1992.44) um,
 although sign-off passed it. This record covers the cause, the change that
-makes release 1.2.2, the check that now stands in for the rule, and the
-same gap on release 1.1's and the derivative's layouts.
+makes release 1.2.2, the check that now stands in for the rule, the same
+gap on release 1.1's and the derivative's layouts, and the release run r10.
 
 The rule and the cause
 ----------------------
@@ -41,8 +41,7 @@ the test layouts it reported the 3 um pair of wide lines and not the 5 um
 one; two 10 um lines 3 um apart over 40 um, and two 5.0 um lines 3 um
 apart, passed. ``make check-wide-space-test`` adds two 10 um lines 3 um
 apart, 100 um long, below the die of the final GDS and requires the check
-to fail and to list that pair; it did on release 1.1's and ECO 1's
-layouts in run e1.
+to fail and to list that pair; it did on all three layouts in run r10.
 
 Results of the check on the layouts of this session (run e1, below)::
 
@@ -104,3 +103,32 @@ slow; core clock insertion 2.497 ns, skew 0.500 ns slow (func and bist),
 3.53 mV, at 1.25 times 4.95 mV on VDD (rebuffer8096, clock cells
 clkbuf_leaf_12__014_) and 3.64 mV on VSS, so runs/eco1_ir_maps.rst stands;
 13.05 core cycles per 4D symbol; chains 1,943, 1,943 and 1,945 flip-flops.
+
+Run r10
+-------
+
+Run r10 is a clean checkout of commit 948a3a4 built from an empty folder at
+8 threads with one ``make signoff SIGNOFF_ARGS=--release`` (131 minutes,
+02:38 to 04:50 UTC): release 1.1's flow, ECO 1 on its layout and the
+derivative's flow, each followed by sign-off at the release bars and the
+project's checks on its layout. All three final DEFs came out byte for byte
+as in run e1::
+
+    578b74bf88b14781e84953e1c257d43e30cdf7165567e46834c3447cbcfa5e44  build/flow/final.def
+    baed15cfbca03077f6d00bedbfa23d6513c8897a717aeb77d39948cfde49f24f  build/eco1/final.def
+    2082163b59005150c985d52defcbd140e27847547088344bc49f1a0aa93a573e  build/acs8/final.def
+
+The verdicts::
+
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tcm_chip_acs8: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock is not applicable beside a clean checkout. The make ended with
+exit 2 on three project checks, each a listed miss: the wide TopMetal2 space
+on release 1.1's layout (the two pairs above, known issue
+tcm_chip:drc:rule/TM2.bR), and on the derivative's layout the utilization
+(53.7%, acs8:utilization in signoff/pending) and the wide TopMetal2 space
+(the two pairs above, known issue tcm_chip_acs8:drc:rule/TM2.bR). Every
+other project check passed on all three layouts, and every bad-input test
+passed, the three runs of ``make check-wide-space-test`` among them.

@@ -290,6 +290,16 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass)
      - 41,937 placed / 719,108 um2 (ECO 1)
      - 2026-12-27_ring_space.rst
+   * - 2026-12-27 02:38
+     - commit 948a3a4, run r10
+     - clean make signoff of all three layouts at the release bars: SIGNOFF PASS for tcm_chip (30 passed), tcm_chip_eco1 (31) and tcm_chip_acs8 (30); all three final DEFs byte for byte as in run e1; make exit 2 on the wide TopMetal2 space of release 1.1 and the derivative (known issues) and the derivative's utilization, every other project check passed
+     - +0.103 (sign-off, ECO 1)
+     - 0.0
+     - +0.078 (sign-off, ECO 1)
+     - as release 1.1
+     - 0 (DRC and LVS pass on all three)
+     - 41,937 placed / 719,108 um2 (ECO 1)
+     - 2026-12-27_ring_space.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 

@@ -33,7 +33,8 @@ SIGNOFF_ARGS=--release`, which laid out release 1.1 (its final DEF came out
 byte for byte as in runs r2 and r3) and ran the whole sign-off and the
 project's own checks on it (release 1.1's figures are those of run r2,
 runs/2026-12-24_clock_skew.rst). Release 1.2.2's column comes from run e1,
-the ECO built again on that layout and signed off at the release bars
+the ECO built again on that layout and signed off at the release bars, and
+the release run r10 built it again from a clean checkout of commit 948a3a4
 (runs/2026-12-27_ring_space.rst); its timing, power and IR figures are
 release 1.2.1's of run r5 unchanged (runs/2026-12-25_release_1.2.1.rst). Release 2.1 is the ACS width 8
 derivative (release 2.0, laid out from scratch on its own outline) laid out
@@ -75,7 +76,8 @@ layout with those two pairs. It is listed under Known issues in the release
 notes as tcm_chip:drc:rule/TM2.bR; release 1.1's layout is not built again.
 
 Release 1.2.2 is signed off: in run e1 the ECO's layout ended SIGNOFF PASS
-at the release bars (32 checks passed; levels and faults not applicable),
+at the release bars (32 checks passed; levels and faults not applicable;
+31 in the release run r10, where the lock is not applicable),
 with frozen (ports, pins, pin order, outline and the placement of every
 start cell kept), equivalence with the resynthesized patched RTL and the
 ECO's own size goals: 53 cells added against 120 and 135 nets rerouted
@@ -94,8 +96,13 @@ and the flow gained the derivative's placement, clock, spare and repair
 settings, runs r6 to r9 (clean checkouts of 63dba33, c21056b, df62184 and
 5834e67, one `make signoff SIGNOFF_ARGS=--release` each, r7 to r9 with all
 three layouts) gave release 1.1's and ECO 1's final DEFs byte for byte (sha256 578b74bf... and
-58e572af...) and SIGNOFF PASS for both at the release bars, with every
-project check passed.
+58e572af..., release 1.2.1) and SIGNOFF PASS for both at the release bars.
+Run r10 (a clean checkout of 948a3a4, all three layouts, 131 minutes) gave
+release 1.1's and release 2.1's final DEFs byte for byte again, release
+1.2.2's as in run e1 (sha256 baed15cf...), and SIGNOFF PASS at all three
+levels; its make ended with exit 2 on the wide TopMetal2 space of release
+1.1 and release 2.1 (known issues) and on release 2.1's utilization, with
+every other project check passed.
 
 Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is signed off in
 run r8 (runs/2026-12-25_release_2.0.rst). It is rebuilt from its release
