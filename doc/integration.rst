@@ -422,7 +422,7 @@ Release 2.0 is the ACS width 8 derivative (sign-off level tcm_chip_acs8):
 the function, registers, ports, pad order and constraints of release
 1.2.1, with the add-compare-select array at eight states a cycle and a
 larger die. Its figures come from run d2 (the derivative's build at commit
-cb2da2b, signed off at the release bars; runs/2026-12-25_release_2.0.rst),
+cb2da2b; runs/2026-12-25_release_2.0.rst),
 and its views are built again by the release run from a clean checkout.
 
 * Die: 2,391.0 um square (5,716,881 um2) against release 1.2.1's 2,340.2

@@ -16,12 +16,12 @@ it breaks. Each stands until its layout is built again with the fix.
   1,656 um (runs e1 and r10, whose final DEFs are release 1.1's byte for
   byte). Release 1.2.2 mends it on ECO 1's layout; release 1.1's
   own layout is not built again.
-* tcm_chip_acs8:drc:rule/TM2.bR (release 2.1). The same ring gap on the
-  derivative's outline: two pairs at (1195.44, 347.38) and
+* tcm_chip_acs8:drc:rule/TM2.bR (releases 2.0 and 2.1). The same ring gap
+  on the derivative's outline: two pairs at (1195.44, 347.38) and
   (1195.44, 2045.36) um, 3.00 um apart, each with a wide edge of 1,707 um
-  (runs e1 and r10, whose final DEFs are run d3's byte for byte). Release
-  2.0's layout has the same ring settings; it was not built again to run
-  the check.
+  (release 2.1, runs e1 and r10, whose final DEFs are run d3's byte for
+  byte). Release 2.0's ring is drawn by the same power grid script with the
+  same ring settings on the same outline, so it has the same gap.
 
 Sign-off's DRC passes both, because the kit's deck does not report two wide
 TopMetal2 lines that face each other: it passes two 10 um lines 3 um apart
@@ -190,8 +190,9 @@ d2 (sha256 d81697e4527692305e94be5ff779be81fd9461f5f471f6ebf3ae96d4c1d01fe9)::
     SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
     SIGNOFF PASS tcm_chip_acs8: 30 passed; not applicable: lock, frozen, levels, faults
 
-Release 2.0 is signed off, with its die-area and throughput goals met and
-its record row renewed from its layout. Every project check passed on all
+Release 2.0 is not signed off, because its core ring breaks TM2.bR (Known
+issues), which sign-off's deck does not report. Its die-area and throughput
+goals are met and its record row was renewed from its layout. Every project check passed on all
 three layouts in the same make, each with its bad-input test: clocks in
 every mode and corner, clock-buffer IR drop, IR maps at 1.25 times the virus
 power, hand-off read-back, pinout, four-state start, floorplan and
@@ -418,6 +419,9 @@ project's own checks on it::
     SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
 
 Every project check passed in the same make, each with its bad-input test.
+Release 1.1 is not signed off, because its core ring breaks TM2.bR (Known
+issues), which sign-off's deck does not report; release 1.2.2 is its layout
+with ECO 1's change and the ring mended.
 
 The lock does not apply in a checkout without the limits' source folder
 beside it; the limits file itself is the locked one. Sign-off's DRC ran the

@@ -65,15 +65,17 @@ flat timing.
 
 ## State
 
-Release 1.1 is signed off: its layout in run r5 ended SIGNOFF PASS at the
-release bars (30 checks passed; lock, frozen, levels and faults not
-applicable, the lock because the limits' source folder is not beside a
-clean checkout), and every project check of that run passed on it, as in
-runs r2 and r3. Its core ring breaks the kit's rule TM2.bR, which sign-off's deck
-does not report: the two 10 um TopMetal2 lines of the south and north sides
-are 3.00 um apart against 5.0 um, and make check-wide-space fails on its
-layout with those two pairs. It is listed under Known issues in the release
-notes as tcm_chip:drc:rule/TM2.bR; release 1.1's layout is not built again.
+Release 1.1 is not signed off, because its core ring breaks the kit's rule
+TM2.bR (release notes, Known issues, tcm_chip:drc:rule/TM2.bR): the two
+10 um TopMetal2 lines of the south and north sides are 3.00 um apart against
+5.0 um, and make check-wide-space fails on its layout with those two pairs.
+Sign-off's deck does not report that rule: in run r5 the layout ended
+SIGNOFF PASS at the release bars (30 checks passed; lock, frozen, levels and
+faults not applicable, the lock because the limits' source folder is not
+beside a clean checkout), and every project check of that run passed on it,
+as in runs r2 and r3. Release 1.1's layout is ECO 1's frozen base and is not
+built again; release 1.2.2 is that layout with ECO 1's change and the ring
+mended.
 
 Release 1.2.2 is signed off: in run e1 the ECO's layout ended SIGNOFF PASS
 at the release bars (32 checks passed; levels and faults not applicable;
@@ -104,16 +106,18 @@ levels; its make ended with exit 2 on the wide TopMetal2 space of release
 1.1 and release 2.1 (known issues) and on release 2.1's utilization, with
 every other project check passed.
 
-Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is signed off in
-run r8 (runs/2026-12-25_release_2.0.rst). It is rebuilt from its release
-commit df62184 with `make acs8-signoff`; its figures are in the release
-notes.
+Release 2.0, the ACS width 8 derivative (tcm_chip_acs8), is not signed
+off, because its core ring breaks TM2.bR: the same power grid script draws it
+with the same ring settings on the same outline as release 2.1's, whose
+TopMetal2 lines are 3.00 um apart (release notes, Known issues,
+tcm_chip_acs8:drc:rule/TM2.bR). Its layout ended SIGNOFF PASS in run r8
+(runs/2026-12-25_release_2.0.rst). It is rebuilt from its release commit
+df62184 with `make acs8-signoff`; its figures are in the release notes.
 
 Release 2.1 is not signed off, because its layout misses the utilization
 target (below). Its core ring has release 1.1's TopMetal2 gap, listed under
 Known issues in the release notes as tcm_chip_acs8:drc:rule/TM2.bR (make
-check-wide-space fails on run d3's layout with two pairs); release 2.0 has
-the same ring settings and was not checked. It is release 2.0 laid out again with 40 groups of spare cells
+check-wide-space fails on run d3's layout with two pairs). It is release 2.0 laid out again with 40 groups of spare cells
 for metal-only changes (720 cells, 8,927 um2; handoff/acs8/spares.rst), on
 the same outline, RTL and shared constraints. The count follows from ECO 1's
 patch mapped onto the spare kinds (five groups a change), as the
