@@ -40,8 +40,12 @@ set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
 
 # power grid
+# The ring's spacing on TopMetal1 and on TopMetal2. Its TopMetal2 sides are
+# 10 um lines, and a TopMetal2 line wider than 5.0 um needs 5.0 um beside it
+# over a parallel run of more than 50.0 um (SG13G2 layout rules, section
+# TopMetal2, rule TM2.bR); TopMetal1 has no such rule.
 set ring_width 10.0
-set ring_spacing 3.0
+set ring_spacing {3.0 5.0}
 set ring_offset 4.0
 set rail_width 0.44
 set top1_width 5.0
