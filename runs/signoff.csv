@@ -14,19 +14,19 @@ tcm_chip,synth_cells,31954
 tcm_chip,timed_endpoints,51663
 tcm_chip,wire_length_um,3.36591e+06
 tcm_chip_acs8,bench_cycles_per_symbol,7.191
-tcm_chip_acs8,cell_area_um2,828564
+tcm_chip_acs8,cell_area_um2,828711
 tcm_chip_acs8,core_area_um2,2.78532e+06
 tcm_chip_acs8,die_area_um2,5.71688e+06
 tcm_chip_acs8,excepted_endpoints,1650
 tcm_chip_acs8,exceptions,19
-tcm_chip_acs8,hold_slack_ns,0.057909
+tcm_chip_acs8,hold_slack_ns,0.058157
 tcm_chip_acs8,max_delays_ns,98.4
 tcm_chip_acs8,period_ns,7.2727
-tcm_chip_acs8,power_mw,52.1332
-tcm_chip_acs8,setup_slack_ns,0.045848
+tcm_chip_acs8,power_mw,52.1482
+tcm_chip_acs8,setup_slack_ns,0.041533
 tcm_chip_acs8,synth_cells,40300
 tcm_chip_acs8,timed_endpoints,53923
-tcm_chip_acs8,wire_length_um,3.86236e+06
+tcm_chip_acs8,wire_length_um,3.86262e+06
 tcm_chip_eco1,bench_cycles_per_symbol,13.05
 tcm_chip_eco1,cell_area_um2,719108
 tcm_chip_eco1,core_area_um2,2.61478e+06
