@@ -472,7 +472,7 @@ tcm_chip_acs8). For the chip team nothing changes at the ports: the die, the
 pad ring, the pad order and pitch, the registers, the constraints of each
 mode and the throughput are release 2.0's, and a package, board or test
 program made for release 2.0 serves release 2.1 as it is. The hand-off views
-in handoff/acs8 are rebuilt from release 2.1's layout.
+are rebuilt from the layout (handoff/acs8 holds release 2.1.1's, below).
 
 The layout holds 40 groups of spare cells for a later change to the
 function that is made in the metal and via layers alone, without new base
@@ -502,6 +502,20 @@ Nothing else differs for integration. The scan chains keep their 2,041
 flip-flops each, since the spare flip-flops are in none of them. Power at
 the virus workload is 52.13 mW at the typical corner (release 2.0: 51.24
 mW), the difference being the clock trunk's larger buffers, and the static
-drop at 1.25 times that power is 5.92 mV on VDD and 4.47 mV on VSS
-(runs/acs8_ir_maps.rst), so the supply figures of release 2.0 still serve.
-The timing views read the same pins and arcs with new values.
+drop at 1.25 times that power is 5.92 mV on VDD and 4.47 mV on VSS (run
+d3), so the supply figures of release 2.0 still serve. The timing views read
+the same pins and arcs with new values.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 laid out again with the core ring's two
+TopMetal2 sides 5.0 um apart, as the kit's rule for wide TopMetal2 lines
+asks (release notes, Release 2.1.1). The die, pad ring, pad order and pitch,
+bond-pad centres, registers, constraints, throughput and spare groups are
+release 2.1's, so everything above serves it as it is. The hand-off views in
+handoff/acs8 are release 2.1.1's: the LEF and the spare list are release
+2.1's unchanged, and the Liberty views carry the new layout's timing. Power
+at the virus workload is 52.15 mW at the typical corner, and the static drop
+at 1.25 times that power is 5.94 mV on VDD and 4.48 mV on VSS
+(runs/acs8_ir_maps.rst).

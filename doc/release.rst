@@ -21,12 +21,109 @@ it breaks. Each stands until its layout is built again with the fix.
   (1195.44, 2045.36) um, 3.00 um apart, each with a wide edge of 1,707 um
   (release 2.1, runs e1 and r10, whose final DEFs are run d3's byte for
   byte). Release 2.0's ring is drawn by the same power grid script with the
-  same ring settings on the same outline, so it has the same gap.
+  same ring settings on the same outline, so it has the same gap. Release
+  2.1.1 mends it on the derivative's layout.
 
 Sign-off's DRC passes both, because the kit's deck does not report two wide
 TopMetal2 lines that face each other: it passes two 10 um lines 3 um apart
 on a test layout. ``make check-wide-space`` checks the rule as the layout
 rules state it on each final GDS.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 laid out again with the core ring's TopMetal2
+sides 5.0 um apart (sign-off level tcm_chip_acs8, ``make acs8-signoff``).
+Its RTL, bench, constraints, outline, bands and spare groups are release
+2.1's, and nothing changes at the ports, pads, registers or throughput. The
+derivative's settings (acs8/settings.tcl) give the ring a spacing for each
+layer, 3.0 um on TopMetal1 and 5.0 um on TopMetal2, so the power grid stage
+draws the outer (VDD) TopMetal2 line of the south and north sides 2.0 um
+further from the core than in release 2.1, and the TopMetal1 lines that meet
+it (the ring's west and east sides and the VDD straps) 2.0 um longer. The
+grid's connectivity check passes on VDD and VSS at that stage, and ``make
+check-wide-space`` finds no pair on the final GDS (156 wide TopMetal2
+parts). The placement, the scan chains and the clock trees are release
+2.1's; from the global route on, the timing repair placed and sized cells
+differently, so the routed layout is a layout of its own (final DEF sha256
+af5b88094ed32339be7cf976ea5dafe5598ab94bb7c9d5f9abfd2dec35bba5c5).
+runs/2026-12-27_acs8_ring_space.rst records the layout (run d4) and the
+release run (r11).
+
+Verdict
+~~~~~~~
+
+Run d4 is the derivative's build in the working checkout at 8 threads at
+commit f31f48f, laid out once from the floorplan on. With its record row
+renewed (``signoff run --record`` of bench, size, placement, slack,
+exceptions, power, routing, constrained, ir and record), ``make acs8-signoff
+SIGNOFF_ARGS=--release`` gave::
+
+    SIGNOFF PASS tcm_chip_acs8: 31 passed; not applicable: frozen, levels, faults
+
+Run r11 built a clean checkout of commit 12710aa from an empty folder with
+one ``make signoff SIGNOFF_ARGS=--release`` at 8 threads (133 minutes), all
+three layouts, each followed by sign-off at the release bars and the
+project's checks on its layout. Release 1.1's and release 1.2.2's final DEFs
+came out byte for byte as released (sha256 578b74bf... and baed15cf...), and
+release 2.1.1's as in run d4::
+
+    SIGNOFF PASS tcm_chip: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS tcm_chip_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tcm_chip_acs8: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock is not applicable beside a clean checkout; it passes at all three
+levels in the working checkout. The make ended with exit 2 on two project
+checks, each a listed miss: the wide TopMetal2 space on release 1.1's layout
+(Known issues) and release 2.1.1's utilization.
+
+Release 2.1.1 is not signed off, because the floorplan check's utilization
+item misses on its layout (53.7% against 52% and 1.5 points, listed as
+acs8:utilization in signoff/pending). Every other project check passed on
+its layout, each with its bad-input test: clocks in every mode and corner,
+clock-buffer IR drop, IR maps, hand-off read-back, pinout, four-state
+start, floorplan, scan shift through three chains with the 40 spare
+flip-flops in none, the spare list and the wide TopMetal2 space. The
+committed views in handoff/acs8 equal the rebuilt ones (rebuilt 5 of 5; the
+Liberty views and pinout table are run d4's, the LEF and spare list
+unchanged), and the die-area and throughput goals are met.
+
+Main figures
+~~~~~~~~~~~~
+
+===========================  ============================================
+item                         run d4 (the release layout)
+===========================  ============================================
+die, core                    2,391.0 um square (5,716,881 um2, goal 5,717,000), core 1,671.0 um, as release 2.0
+core ring                    TopMetal1 sides 3.0 um apart, TopMetal2 sides 5.0 um apart
+spare cells                  40 groups, 720 cells, 8,927 um2 (handoff/acs8/spares.rst), placed as in release 2.1
+utilization                  53.7% with the spares, 53.1% without (limit 53.5%, missed)
+throughput                   7.191 core cycles per 4D symbol (goal 7.5)
+setup slack                  +0.042 ns (slow, func and bist), +3.20 ns (slow, shift)
+hold slack                   +0.058 ns (fast, every mode), +0.218 ns (slow)
+core clock                   insertion 2.46 ns, skew 0.553 ns (slow, every mode)
+cells                        40,300 at synthesis by sign-off's size check (6,123 registers), 51,776 placed
+ECO round                    281 cells changed, 590 nets rerouted, 24 clock cells sized
+power at the virus workload  52.15 mW (typical corner)
+IR drop                      5.94 mV VDD, 4.48 mV VSS at 1.25 times; 3.93 mV at virus power
+scan chains                  2,041, 2,041 and 2,041 flip-flops, 40 spare flip-flops in none
+mutants                      28 of 30 (93%), control 18 of 20
+coverage                     99.7% of lines, 99.4% of branches
+DRC, LVS                     0 markers (873 pad-cell markers of a recommended rule not counted), LVS 24 of 24 items
+===========================  ============================================
+
+Open items
+~~~~~~~~~~
+
+* Utilization misses the project's check by 0.2 points (53.7% against 52%
+  and 1.5 points); acs8:utilization in signoff/pending gives the figures,
+  the cause and the three attempts.
+* The first ACS cycle is still the worst core path: -0.140 ns after
+  detailed routing, mended by the ECO round, +0.042 ns at sign-off.
+* The core skew at the end of the flow is 0.553 ns at the slow corner,
+  against the 0.6 ns target.
+* Release 1.1's open items stand (port B clock lag in bist and shift,
+  east-side simultaneous switching, the spi_mosi margin).
 
 Release 1.2.2
 -------------
@@ -94,6 +191,10 @@ Open items
 
 Release 2.1
 -----------
+
+Release 2.1 is replaced by release 2.1.1, which has the same RTL,
+constraints, outline and spare groups, and a core ring that meets TM2.bR
+(see Known issues).
 
 Release 2.1 is release 2.0 laid out again with 40 groups of spare cells, so
 that a later change to the derivative's function can be made in the metal

@@ -952,11 +952,16 @@ to the Metal5 straps.
 The ring is two 10 um lines a layer, VDD outside, 3 um apart on TopMetal1
 (its west and east sides). On TopMetal2 (its south and north sides) the
 kit's layout rules ask for 5.0 um beside a line wider than 5.0 um over a
-run of more than 50 um (rule TM2.bR). Release 1.2.2's layout has its outer
-TopMetal2 lines 5.0 um from the inner ones, moved 2.0 um out by ECO 1's
-stage with their vias and the TopMetal1 ends on them. Release 1.1's and the
-derivative's layouts keep 3 um there, a known issue of those releases (release
-notes, Known issues).
+run of more than 50 um (rule TM2.bR), so the two lines there are 5.0 um
+apart in release 1.2.2 and release 2.1.1. Release 2.1.1's power grid stage
+draws them so: the derivative's settings give the ring a spacing for each
+layer, 3.0 um on TopMetal1 and 5.0 um on TopMetal2, and the outer line's
+TopMetal1 ends (the ring's west and east sides and the VDD straps) reach it.
+Release 1.2.2's layout has its outer TopMetal2 lines moved 2.0 um out by
+ECO 1's stage, with their vias and the TopMetal1 ends on them, since release
+1.1's routed layout is ECO 1's base. Release 1.1's, 2.0's and 2.1's layouts
+keep 3 um there, a known issue of those releases (release notes, Known
+issues).
 
 Run s9 had the TopMetal1 straps at half the pitch over the ACS bands, where
 the ACS arrays draw most of the current, and read 0.30% of drop on VDD

@@ -300,6 +300,26 @@ each run is in the .rst file named in the last column.
      - 0 (DRC and LVS pass on all three)
      - 41,937 placed / 719,108 um2 (ECO 1)
      - 2026-12-27_ring_space.rst
+   * - 2026-12-27 06:28
+     - derivative with the ring's TopMetal2 spacing in its settings (f31f48f), run d4
+     - laid out again from the floorplan, routed, GDS, hand-off views; the ring's TopMetal2 sides 5.0 um apart, make check-wide-space finds no pair; record row renewed; make acs8-signoff at the release bars: SIGNOFF PASS tcm_chip_acs8 (31 passed), every project check passed but the utilization (53.7%)
+     - -0.140 (detailed route, before the ECO round); +0.042 (sign-off)
+     - -2.671 (detailed route); 0.0 (sign-off)
+     - +0.058 (sign-off)
+     - 0 edges
+     - 0 (DRC and LVS pass)
+     - 51,776 placed, 720 of them spares / 828,711 um2 (53.7%)
+     - 2026-12-27_acs8_ring_space.rst
+   * - 2026-12-27 07:31
+     - commit 12710aa, run r11
+     - clean make signoff of all three layouts at the release bars: SIGNOFF PASS for tcm_chip (30 passed), tcm_chip_eco1 (31) and tcm_chip_acs8 (30); release 1.1's and 1.2.2's final DEFs byte for byte as released, the derivative's as in run d4; make exit 2 on the wide TopMetal2 space of release 1.1 (known issue) and the derivative's utilization, every other project check passed
+     - +0.042 (sign-off, derivative)
+     - 0.0
+     - +0.058 (sign-off, derivative)
+     - 0 edges (derivative)
+     - 0 (DRC and LVS pass on all three)
+     - 51,776 placed / 828,711 um2 (derivative)
+     - 2026-12-27_acs8_ring_space.rst
 
 Runs on the RTL alone have none of the table's figures and are listed here:
 
