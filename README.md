@@ -162,7 +162,7 @@ and which step each runs are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two lanes of 7 threads: function checks of the RTL and bench (release 1.1: lock, design, bench, coverage, mutants; ECO 1: lock, design, bench; the ACS width 8 derivative: lock, design, bench, coverage, mutants), the unit benches, the flow through global placement with its checks, equivalence of the placed netlist and the early sign-off run for release 1.1 and for the derivative; 12.6 minutes (758 s) alone on the 15-core build machine (.ci/run with an empty HOME in a clean clone, at commit 6fb4f45) |
+| `make ci` | the test command, in two lanes of 7 threads: function checks of the RTL and bench (release 1.1: lock, design, bench, coverage, mutants; ECO 1: lock, design, bench; the ACS width 8 derivative: lock, design, bench, coverage, mutants), the unit benches, the flow through global placement with its checks, equivalence of the placed netlist and the early sign-off run for release 1.1 and for the derivative; 13.7 minutes (824 s) alone on the 15-core build machine (.ci/run with an empty HOME in a clean clone, at commit 5672135) |
 | `make unit` | the unit benches in tests/unit of the memories with their clocks and resets, of the top-level units and of the decoder tile at ACS_WIDTH 8 and 4, about two minutes on four threads |
 | `make model` | regenerates tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/flow |
